@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working
+concrete cases through it. A second reading of the plan added the cases S1 to S5. Each row
+gives the failing case, its severity, what changed and the bench run or flow run that shows
+it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A slot's last sample at offset 1,023 reaches the slot buffer two cycles into the
+       next frame, while the strong demap would already read both ports.
+     - medium
+     - Capture drains through port 0 until offset 8; the strong demap starts at offset 16.
+     - ``late_samples`` (last sample of every slot at offset 1,023, back to back)
+   * - R2
+     - Tag and sample count kept in a slot buffer are overwritten by capture four frames
+       later, before the record leaves.
+     - medium
+     - Each slot's context travels in registers, stage by stage, into the record.
+     - ``short_slots`` (distinct tags, 400-sample slots, back to back)
+   * - R3
+     - One register for the strong CRC result is overwritten by the next slot's CRC while
+       the subtraction of the slot before still writes.
+     - high
+     - The ECO catches the CRC in a pending flop and copies it into the subtractor's enable
+       flop at the frame boundary where the subtract role starts.
+     - ECO bench runs with alternating CRC failure and success (ECO revision)
+   * - R4
+     - Multi-word settings written across a frame boundary give slots a half-new unique
+       word; an LLR scale change splits one slot's passes.
+     - high
+     - Shadow registers and a commit send one set; the set applies from the next start and
+       travels with the slot; the record carries the set number.
+     - ``settings``
+   * - R5
+     - A reset of either side during a transfer clears held data or acknowledges an access
+       while the logic behind it is in reset.
+     - high
+     - Held crossing registers have no reset and load only with no transfer open; core
+       accesses are not acknowledged during core reset.
+     - ``core_reset``, ``reg_reset``
+   * - R6
+     - A core reset alone leaves the core on default settings while the register file
+       keeps the programmed ones.
+     - medium
+     - The register file resends its committed set after a core reset, before any core
+       access is acknowledged.
+     - ``core_reset`` (non-default unique word, later slots decode)
+   * - R7
+     - Port-1 address registers in the outer bands would drive most address pins 320 to
+       420 um back down the channel; blockages over the port-0 control pins would cut them
+       off.
+     - medium
+     - Port-1 address registers at the macro's spine-side corner; no blockage over the
+       west-edge port-0 pins.
+     - First placement and global route: congestion map and SRAM pin slew (runs/)
+   * - R8
+     - The register-clock chain's scan ports timed against clk on the south edge cross
+       domains in shift mode.
+     - medium
+     - Chain 7 holds the reg_clk flops, with its ports on the north edge timed against
+       reg_clk.
+     - Sign-off in shift mode and the scan shift simulation of chain 7
+   * - S1
+     - The weak burst is demapped with the detector's gain, measured under the strong burst.
+       At 12 dB the strong burst's unique-word sidelobe is about three quarters of the weak
+       gain, enough to turn the phase past 45 degrees.
+     - high
+     - The demapper measures the weak gain again on the residual at the weak arrival's
+       offset before the weak demap; the record carries it.
+     - ``collisions`` (weak burst 12 dB down)
+   * - S2
+     - A core reset shorter than a reg_clk period is missed by the register side; with a
+       request open both sides wait for each other.
+     - high
+     - The core reports "no settings" as a level from reset until it latches a set, and
+       answers every request it sees while its acknowledge is low.
+     - ``core_reset`` (reset during an open commit); register-file unit test with a
+       10 ns reset pulse
+   * - S3
+     - The latency figure is the largest of a run, so a latency that varies with the slot's
+       content inside one run passes the spread goal.
+     - medium
+     - The bench checks every record's latency against the fixed value and prints the
+       smallest and largest of each run.
+     - every bench run
+   * - S4
+     - A slot that starts just after a core reset has no defined settings set.
+     - medium
+     - After a core reset the core ignores slot starts until it has latched the resent
+       set; the first start after that sets the grid.
+     - ``core_reset`` (start in the first cycle after rst_n rises)
+   * - S5
+     - The resend after a core reset could send shadow registers that were only half
+       written.
+     - medium
+     - The resend is taken from the committed copy, which shadow writes cannot change; a
+       register-port reset returns that copy to the reset values.
+     - ``core_reset``, ``reg_reset``

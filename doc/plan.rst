@@ -1,0 +1,512 @@
+Limonite specification
+======================
+
+Limonite is the random-access collision-resolution engine of an MF-TDMA gateway return-link
+demodulator. The demodulator chip carries four copies, one for each group of random-access
+carriers, so the block is hardened once and placed four times.
+
+Each 1,024-cycle frame brings one slot of samples. A slot holds one burst, or two colliding
+bursts of unequal power. We find the bursts' arrivals, decode the strong one, regenerate it,
+subtract it from the stored samples and decode the weak one from the residual. Each slot's
+result record leaves at a fixed offset from the slot's first sample, whatever the slot held,
+because the gateway acknowledges slots on a fixed time plan.
+
+This document is the reference for the RTL, the reference model (``model/``) and the
+testbench. What is seen at the ports and registers is given in the interface specification
+(doc/interface.rst). The sign-off limits are in ``signoff/limonite.limits.toml``.
+
+Burst and slot format
+---------------------
+
+A burst carries 256 bits: a 32-bit header, 202 payload bits, a CRC-16 and 6 zero tail bits.
+The CRC is CRC-16/XMODEM (polynomial 0x1021, initial value 0, no reflection, no final XOR)
+over the 234 header and payload bits, sent most significant bit first. Bits are sent in
+order, bit 0 first.
+
+The bits are coded by the rate-1/2, constraint-length-7 convolutional encoder with generators
+171 and 133 (octal). The encoder state ``s`` holds the last six input bits, the most recent in
+bit 5. For input bit ``u`` we form the 7-bit vector ``v = u*64 + s`` and send the code bits
+``c0 = parity(v & 0o171)`` and ``c1 = parity(v & 0o133)``. The next state is ``v >> 1``. The
+encoder starts in state 0, and the tail returns it to state 0.
+
+Each pair of code bits is one QPSK symbol ``I = 1 - 2*c0``, ``Q = 1 - 2*c1``, so a burst is
+256 symbols. The shaping pulse is rectangular over two samples: symbol ``n`` of a burst that
+arrives at offset ``o`` occupies samples ``2n + o`` and ``2n + o + 1`` of the slot. A sample
+is 12-bit I and 12-bit Q, two's complement.
+
+The header is the same for every burst on a carrier group, so the first 32 symbols depend
+only on it. They form the unique word. The register file holds the unique word as 64 bits
+``UW[63:0]``, where symbol ``n`` (0 to 31) has ``c0 = UW[63-2n]`` and ``c1 = UW[62-2n]``.
+The reset value is 0xE26A_9567_D613_2E2F, the coded form of the header 0xB4B7_91B2. We
+chose that header for its low autocorrelation sidelobes: at every shift of 2 to 16 samples
+the unique word's aperiodic autocorrelation stays below 9/128 of its peak.
+
+A slot has 512 sample positions. A burst arrives at an offset ``o`` from -8 to +8 samples.
+Samples of a burst that fall outside the slot are lost, and symbols built from them are
+decoded as erasures. Two bursts whose offsets differ by less than two samples are one
+arrival to the detector.
+
+Frames and slot schedule
+------------------------
+
+The core counts cycles in frames of 1,024. The first slot start accepted after a core reset
+sets the frame grid, so that start's cycle is frame offset 0. A slot start is the sample on
+which ``smp_valid`` and ``smp_start`` are both high. Starts are accepted only at frame
+offset 0 once the grid exists, and only once the core has latched a settings set after its
+reset (see Settings below). Frames without a start are empty and produce no record.
+
+A slot's work spans five frames. Frame ``k`` is the frame in which slot ``k`` was captured.
+Offsets are frame offsets in core cycles, counted from the cycle in which the start sample
+is on the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - offsets
+     - work on slot k
+   * - k
+     - 0 to 1,023
+     - capture into slot buffer ``k mod 4``; the detector correlates samples 0 to 71 as
+       they arrive
+   * - k
+     - 960 to 1,000
+     - detector search; arrivals ready for the strong context
+   * - k+1
+     - 0 to 8
+     - capture's write pipeline drains through port 0; nothing else uses port 0
+   * - k+1
+     - 16 to about 290
+     - strong demap, two samples a cycle on both ports, into the soft buffer
+   * - k+1
+     - 32 to 543
+     - strong pass of the Viterbi decoder, one trellis step every two cycles
+   * - k+1
+     - 544 to about 810
+     - strong traceback and CRC check; decoded words into the result store
+   * - k+2
+     - 0 to about 290
+     - re-encode the strong bits and re-estimate the strong burst on both ports
+   * - k+2
+     - 320 to about 840
+     - regenerate and subtract, reading port 1 and writing the residual on port 0
+   * - k+3
+     - 320 to about 370
+     - weak gain: the unique word correlated on the residual
+   * - k+3
+     - about 370 to 640
+     - weak demap into the soft buffer
+   * - k+3, k+4
+     - 544 to 1,055
+     - weak pass of the Viterbi decoder (ends at offset 31 of frame k+4)
+   * - k+4
+     - 32 to about 300
+     - weak traceback and CRC check
+   * - k+4
+     - 400 to 422
+     - the 23-word record on ``res_*``
+
+The record's first word is on the ports exactly 4,496 cycles after the start sample, and its
+last word 4,518 cycles after it. That is the fixed latency, 82 cycles inside the limit of
+4,600. The decoder runs two passes in every frame without a gap, so one slot every 1,024
+cycles is the throughput. The weak pass of slot ``k-3`` and the strong pass of slot ``k-1``
+share the decoder in frame ``k``.
+
+Each buffer takes one role in each frame and the roles rotate: slot buffer ``f mod 4`` is in
+capture role in frame ``f``, ``(f-1) mod 4`` in strong role, ``(f-2) mod 4`` in subtract role
+and ``(f-3) mod 4`` in weak role.
+
+Slot context
+------------
+
+Each slot carries a context from stage to stage in registers: its valid bit, tag, sample
+count, flags, the settings set in use, the arrivals, the CRC results and the estimates.
+None of it lives in a slot buffer, and no context register serves two slots. The scheduler
+holds five stages (capture, strong, subtract, weak, output) and moves every stage on at each
+frame boundary. A unit writes its results into the stage of the slot it works on.
+
+Capture
+-------
+
+Capture registers the ``smp_*`` inputs and writes the slot's samples into the slot buffer in
+capture role, sample ``i`` at address ``i`` (I in bits 23:12, Q in bits 11:0, bits 31:24
+zero). It takes the tag from the start sample and counts the slot's samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input on the ports
+     - what capture does
+   * - start at frame offset 0 (grid set, settings latched)
+     - opens slot ``k``; the sample is sample 0
+   * - first start after reset and settings latched
+     - sets the grid and opens the slot
+   * - start at any other offset
+     - drops the sample and counts it as an off-grid start; an open slot stays open and
+       keeps its sample numbering
+   * - start before the core has latched its settings after reset
+     - ignored, and not counted
+   * - valid sample in an open slot, fewer than 512 taken
+     - written at the next address
+   * - valid sample in an open slot after 512, or with no slot open
+     - dropped and counted as an extra sample
+   * - frame ends with fewer than 512 samples
+     - the slot is short; its count is the number taken
+
+A slot stays open to the end of its frame. The missing samples of a short slot are never
+read: every later reader takes a sample at an address at or above the slot's count as zero.
+
+Detector
+--------
+
+The detector correlates the unique word at the 17 offsets ``o = -8 .. +8`` while samples 0
+to 71 arrive. Only samples that reach the ports before frame offset 960 count. For each
+offset it accumulates
+
+``C(o) = sum over n = 0..31 of (r[2n+o] + r[2n+o+1]) * conj(u_n)``
+
+where ``r[i]`` is sample ``i`` (zero outside the slot or not received) and ``u_n`` is unique
+word symbol ``n``. Multiplying by ``conj(u_n)`` only adds or subtracts the I and Q parts, so
+the accumulators need no multiplier. ``C`` is held in 20 bits signed for each part.
+
+At offset 960 the detector searches the 17 offsets in order from -8 to +8. For each offset it
+forms ``c = C(o) >>> 4`` (arithmetic shift, 16 bits each part) and the power
+``P(o) = cI^2 + cQ^2`` (32 bits, unsigned).
+
+- Arrival 1 is the first offset with the largest power. It is valid if
+  ``P(o1) >= THRESHOLD_1 * 256``.
+- Arrival 2 is the first offset with the largest power among those with ``|o - o1| >= 2``. It
+  is valid if arrival 1 is valid and ``P(o2) >= THRESHOLD_2 * 256``.
+- Each arrival's gain is ``g = sat16(C(o) >>> 3)`` for each part, that is 16 times the
+  burst's complex amplitude in sample units. (For a burst ``r = G*s``, ``C = 128*G``.)
+- The power ratio is ``min(255, floor(256 * P(o2) / P(o1)))`` when arrival 2 is valid, else 0.
+
+Fields of an arrival that is not valid are zero, and an arrival 2 never stands without an
+arrival 1. The search and the ratio's serial division finish by offset 1,000.
+
+Demapper
+--------
+
+The demapper turns one arrival of one slot into 256 pairs of 4-bit LLRs. For a pass with
+offset ``o``, gain ``g`` and LLR scale ``S`` it forms for each symbol ``n``:
+
+- ``z = r[2n+o] + r[2n+o+1]`` (13 bits each part; masked samples count as zero)
+- ``y = z * conj(g)``, that is ``yI = zI*gI + zQ*gQ`` and ``yQ = zQ*gI - zI*gQ``
+- ``q = gI^2 + gQ^2`` once for the pass, and ``E`` its bit length (0 for ``q = 0``)
+- ``t = y >>> max(E - 6, 0)`` for each part
+- ``llr = clamp((t * S + 4) >>> 3, -7, +7)`` for each part
+
+For a clean symbol ``y`` is about ``q/8`` times the symbol, so ``t`` lies from 4 to 8 before
+scaling and the default scale of 6 maps it to about 3 to 6. A positive LLR favours code bit
+0. The pass writes ``{llrI[3:0], llrQ[3:0]}`` for symbol ``n`` at soft-buffer address
+``{region, n}``.
+
+The strong pass uses arrival 1's offset and the detector's gain. The weak pass first
+measures the weak burst again on the residual: it forms ``C(o2)`` with the formula of the
+detector, on the slot buffer in weak role, and uses ``g = sat16(C >>> 3)``. The detector's
+gain of a weak burst is measured under the strong one, whose unique word correlates at about
+6/32 of its own amplitude at an unrelated offset. With a strong burst 12 dB up, that error
+is about three quarters of the weak gain and can turn the phase by more than 45 degrees.
+After subtraction that error is gone. The refined gain goes into the weak context and the
+record.
+
+The soft buffer holds four passes of 256 symbols. In a frame of even number the strong pass
+uses region 0 and the weak pass region 1; in an odd frame, regions 2 and 3. At most three
+regions are live at once, because the weak pass of one frame is read into offset 31 of the
+next.
+
+Viterbi decoder
+---------------
+
+The decoder is a full-length Viterbi decoder over the 64-state trellis with 4-bit soft
+inputs, ``NUM_ACS = 32`` add-compare-select units and one trellis step every two cycles.
+
+Branch metrics use the cost ``cost(0, l) = 7 - l`` and ``cost(1, l) = 7 + l`` for each LLR, so
+the branch metric of code pair ``(c0, c1)`` is ``cost(c0, llrI) + cost(c1, llrQ)``, from 0 to
+28. A symbol with both LLRs zero (an erasure) costs 14 on every branch.
+
+Path metrics are 10 bits and compared modulo 1,024. At step 0 state 0 starts at 0 and every
+other state at 128. New state ``n`` (the input bit is ``n >> 5``) has the predecessors
+``p_d = ((n & 31) << 1) | d`` for ``d`` in 0 and 1. The decoder takes ``d = 1`` if
+``m1 < m0`` (the 10-bit difference ``m1 - m0`` is negative), where ``m_d`` is predecessor
+``p_d``'s metric plus the branch metric; ties take ``d = 0``. The new metric is ``m_d``.
+
+In the first cycle of a step the 32 units compute states 0 to 31 and in the second states 32
+to 63, and each cycle writes those 32 decisions as one word of the survivor memory at
+address ``2*step + half``. The strong pass writes survivor 0 and the weak pass survivor 1.
+
+Traceback starts at state 0 after step 255 and reads one step each cycle. The decoded bit of
+step ``t`` is bit 5 of the state after step ``t``, and the state before it is
+``((n & 31) << 1) | decision``. Because bit 5 of the state two steps back is already known,
+the address of each read does not wait for the decision just read. Traceback gives the bits
+from 255 down to 0. It writes them as eight 32-bit words, word ``w`` holding bits ``32w`` to
+``32w + 31`` with bit ``32w`` in bit 31, into the result store.
+
+The CRC is checked on the same reversed stream: bits 249 down to 0 go through the
+reciprocal polynomial ``x^16 + x^11 + x^4 + 1`` and must leave remainder zero, which is the
+same as the forward CRC-16/XMODEM check. If the pass's arrival is not valid, the decoded
+words are written as zero and the CRC result is 0.
+
+Re-estimator
+------------
+
+In frame k+2 the re-estimator reads slot k's strong words from the result store, re-encodes
+them with the burst encoder into symbols ``s_n`` and correlates them with the slot buffer in
+subtract role at arrival 1's offset ``o1``:
+
+- ``z_n = r[2n+o1] + r[2n+o1+1]`` (masked samples count as zero)
+- ``A = sum over n = 0..127 of z_n * conj(s_n)`` and ``B = sum over n = 128..255``
+  (24 bits each part)
+
+For a clean burst ``A = 512 * G`` at the middle of the first half. The gain is modelled as a
+straight line through the two half-slot estimates, which follows a small frequency offset.
+The record carries ``sat16(A >>> 5)`` as the re-estimated gain and ``sat16((B - A) >>> 5)``
+as its change across the slot.
+
+Regenerator and subtractor
+--------------------------
+
+The regenerator walks the slot's 512 samples and writes back the residual. For symbol ``n`` the
+regenerated amplitude, in units of 2^-17 of a sample, is
+
+``Q(n) = 256*A - 127*(B - A) + 2*n*(B - A)``
+
+held in a 32-bit accumulator for each part that starts at ``Q(0)`` and adds ``2*(B - A)`` at
+each symbol. Sample ``i`` belongs to symbol ``n = (i - o1) >> 1`` (floor). Where ``0 <= n <=
+255`` its regenerated value is
+
+- ``vI = (QI*sI - QQ*sQ + 2^16) >>> 17``
+- ``vQ = (QQ*sI + QI*sQ + 2^16) >>> 17``
+
+and elsewhere zero. The residual ``sat12(r[i] - v)`` for each part is written to address
+``i`` for every ``i`` from 0 to 511 (``r[i]`` masked as above). The products by ``s`` are
+additions and subtractions, so the unit has no multiplier. When arrival 1 is not valid, the
+pass still runs on its zero estimate and writes the samples back unchanged.
+
+Result output
+-------------
+
+The result store keeps one 64-word region for each slot in flight, region ``k mod 4`` for
+slot ``k``: decoded strong words at 4 to 11 and weak words at 12 to 19. Port 0 is written by
+traceback; port 1 is read by the re-estimator (frame k+2, before offset 16) and by the
+result output (frame k+4, from offset 390).
+
+The record of a valid slot leaves in frame k+4 as 23 consecutive words on ``res_data`` with
+``res_valid`` high, first word at offset 400. Its layout is in the interface specification.
+An empty frame produces no record.
+
+Settings
+--------
+
+The settings set is the unique word, threshold 1, threshold 2 and the LLR scale, with a
+4-bit set number. Software writes them into shadow registers of the register file and
+writes the commit register. The register file copies the shadow registers into its
+committed set, gives it the next set number and sends it to the core through the
+request-and-acknowledge crossing. The commit is acknowledged on the register port when the
+core has latched the set, not when it uses it.
+
+The core applies its latest latched set at the next slot start, and the set travels with the
+slot, so a slot's strong and weak passes use the same one. The record carries the set
+number.
+
+The register file sends its committed set again whenever the core reports that it has no
+set. The core reports that from its reset until it latches a set, as a level, so a reset of
+any length is seen. The resend is taken from the committed copy, which shadow writes cannot
+change, so a half-written unique word is never sent.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 12.195 ns (82 MHz) in functional mode
+     - the core: every unit except the register port side of the register file
+   * - ``reg_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - the register port side of the register file
+
+In scan shift both clocks run at 50 ns (20 MHz). Resets are active low, asserted
+asynchronously and released through a two-flop reset synchronizer in each domain. In
+``scan_mode`` the synchronizers are bypassed.
+
+- A core reset (``rst_n``) alone drops every slot in flight, clears the counters and the
+  frame grid, and leaves the core with no settings set. A record being sent stops at once.
+  The register file then sends its committed set again. Until the core has latched it, slot
+  starts are ignored and register accesses that need the core are not acknowledged.
+- A register-port reset (``reg_rst_n``) alone returns the shadow registers and the committed
+  copy to their reset values, with set number 0. The core keeps its latched set and goes on
+  with traffic. The next commit, or a later core reset, sends the reset values.
+
+The crossing is a four-phase request and acknowledge with two-flop synchronizers each way.
+The register side raises the request with the payload held in registers that have no reset
+and load only while no transfer is open. The core answers every request it sees while its
+acknowledge is low, so a request that was open across a core reset is answered after the
+reset rather than waiting for a fall that never comes. After its own reset the register side
+waits for the acknowledge to be low before it opens a transfer. A request answered twice
+(possible when the core is reset between its acknowledge and the request's fall) does no
+harm: a repeated set is the same set and a repeated counter read is dropped.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop in eight chains. Chains 0 to 6 hold the ``clk`` flops, with
+``scan_in[6:0]`` and ``scan_out[6:0]`` on the south edge. Chain 7 holds the ``reg_clk`` flops,
+with ``scan_in[7]`` and ``scan_out[7]`` on the north edge, so no chain changes clock. No chain
+ends on a synchronizer's first stage. Until the chains are stitched the RTL drives
+``scan_out`` low.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, test enable from
+``scan_enable``) stop the register banks of units that idle for part of each frame: the
+demapper, the re-estimator and the regenerator.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - ports
+   * - ``u_slot_ring.u_slot_buffer_0`` to ``_3``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - one slot of samples, 24 of 32 bits used
+     - 0 read and write, 1 read
+   * - ``u_viterbi.u_survivor_0`` and ``_1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 256 steps of 64 decisions
+     - 0 (decoder write, then traceback read)
+   * - ``u_soft_buffer``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - four passes of 256 LLR pairs
+     - 0 write, 1 read
+   * - ``u_result_output.u_result_store``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - decoded words of the slots in flight
+     - 0 write, 1 read
+
+Each macro sits behind a wrapper (``sram_512x32``, ``sram_1024x8``, ``sram_256x32``) that
+registers every read-data bit at the macro's pins with no logic in front. The macros give
+read data after the falling edge, so half a cycle is left for that first register. The kit
+gives typical Liberty only, so the macro paths carry a 10% derate and every figure that
+rests on macro timing is an estimate.
+
+Port use of a slot buffer by role, in frame offsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - port 0
+     - port 1
+   * - capture
+     - writes samples, 0 to 1,023 and drain to offset 8 of the next frame
+     - idle
+   * - strong
+     - drain of capture to 8; demap reads 16 to about 290
+     - demap reads 16 to about 290
+   * - subtract
+     - re-estimate reads 16 to about 290; residual writes 320 to about 840
+     - re-estimate reads 16 to about 290; subtract reads 320 to about 840
+   * - weak
+     - weak gain and demap reads, 320 to about 640
+     - weak gain and demap reads, 320 to about 640
+
+A port never reads and writes in the same cycle, and no address is written on port 0 while
+port 1 reads it in the same cycle.
+
+Floorplan
+---------
+
+The data flows west to east, so the floorplan follows it. Samples enter on the west edge
+beside capture and the detector, the slot buffers and their interface registers fill the
+western half, the demapper, re-estimator and regenerator sit between the slot buffers and
+the decoder, and the result store and the ``res_*`` pins are at the east end.
+
+The eight macros stand in two rows of four columns, which leaves a north band, a wide spine
+and a south band for logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - north row (R0, port 0 towards the spine)
+     - south row (MX, port 0 towards the spine)
+   * - A
+     - ``u_slot_buffer_0``
+     - ``u_slot_buffer_2``
+   * - B
+     - ``u_slot_buffer_1``
+     - ``u_slot_buffer_3``
+   * - C
+     - ``u_survivor_0``
+     - ``u_survivor_1``
+   * - D
+     - ``u_soft_buffer``
+     - ``u_result_store``
+
+The add-compare-select array sits in a placement region in the spine of column C, between the
+two survivor memories, so each decision bus runs about 300 um to its memory. The register
+file sits in the north band under the ``reg_*`` pins and the scan pins are on the south edge.
+
+The core is sized from the synthesized cell area. The macros take 2.10 mm2. Scan, the clock
+tree and repair add about a quarter to the synthesized area, and the target is 46%
+utilization ((standard cells, taps and macros) over the core area) on the routed design, at
+about 1.6:1. The floorplan script computes the figures from the netlist it reads; the first
+run's numbers are in the run record (runs/).
+
+Macros keep a halo of at least 10 um and channels of at least 60 um. No standard-cell row
+narrower than 14 um is left beside a macro, since such rows get no taps. Placement blockages
+over the channel mouths are added only where global routing shows overflow there, and never
+over the port-0 control pins on the macros' west edges. The slot buffers' port-0
+write-enable logic keeps about 20% free area around it for the functional ECO.
+
+The power grid is met1 followpins, met4 vertical straps between the macros and met5
+horizontal straps across the whole block. met5 is shared with the chip's grid and carries the
+block's supply pins. Each macro's met4 ring joins met5 through a macro grid. Signals use met1
+to met4 only.
+
+Verification
+------------
+
+The reference model (``model/``) computes every record word from the slot's samples with
+the arithmetic of this document. It also writes the bench's stimulus and expected records
+(``tests/cases/``, generated by ``model/make_cases.py``). The self-checking testbench
+(``tb/``) drives those files into the RTL or a netlist, checks every record word and its
+exact latency, and adds the directed checks of the register port and the resets. Each run
+prints the smallest and largest latency it saw, and the workload run prints the slot period
+at which every record was correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - 16 back-to-back slots, single and collided; slot period and latency
+   * - ``single``
+     - single bursts at offsets from -8 to +8
+   * - ``collisions``
+     - offsets at the extremes, near-equal power, a weak burst 12 dB down, a failed strong CRC
+   * - ``empty``
+     - slots with no burst, an empty frame, a slot with only its start sample
+   * - ``short_slots``
+     - short slots with distinct tags back to back, extra samples
+   * - ``late_samples``
+     - the last sample of every slot at offset 1,023; samples after the detection window
+   * - ``off_grid``
+     - starts off the grid
+   * - ``settings``
+     - commits of a new unique word and LLR scale in traffic, counter reads
+   * - ``core_reset``
+     - core reset alone in traffic and during an open commit, a start in the first cycle
+       after it, later slots on the resent set
+   * - ``reg_reset``
+     - register-port reset alone in traffic and during an open commit, an access in the
+       first cycle after it
