@@ -179,7 +179,13 @@ forms ``c = C(o) >>> 4`` (arithmetic shift, 16 bits each part) and the power
   is valid if arrival 1 is valid and ``P(o2) >= THRESHOLD_2 * 256``.
 - Each arrival's gain is ``g = sat16(C(o) >>> 3)`` for each part, that is 16 times the
   burst's complex amplitude in sample units. (For a burst ``r = G*s``, ``C = 128*G``.)
-- The power ratio is ``min(255, floor(256 * P(o2) / P(o1)))`` when arrival 2 is valid, else 0.
+- The power ratio is ``min(255, floor(256 * P(o2) / P(o1)))`` when arrival 2 is valid, else 0
+  (255 if ``P(o1)`` is 0, which only a threshold of 0 allows).
+
+The unique word's own sidelobes stay below 9/128 of the peak, but with the payload that
+follows it a single burst's sidelobe power reaches about 4% of its peak. A single burst
+whose power exceeds about 24 times ``THRESHOLD_2 * 256`` can therefore report a false second
+arrival. The weak pass then decodes noise and its CRC fails, which the record shows.
 
 Fields of an arrival that is not valid are zero, and an arrival 2 never stands without an
 arrival 1. The search and the ratio's serial division finish by offset 1,000.
@@ -204,10 +210,12 @@ scaling and the default scale of 6 maps it to about 3 to 6. A positive LLR favou
 The strong pass uses arrival 1's offset and the detector's gain. The weak pass first
 measures the weak burst again on the residual: it forms ``C(o2)`` with the formula of the
 detector, on the slot buffer in weak role, and uses ``g = sat16(C >>> 3)``. The detector's
-gain of a weak burst is measured under the strong one, whose unique word correlates at about
-6/32 of its own amplitude at an unrelated offset. With a strong burst 12 dB up, that error
-is about three quarters of the weak gain and can turn the phase by more than 45 degrees.
-After subtraction that error is gone. The refined gain goes into the weak context and the
+gain of a weak burst is measured under the strong one, whose symbols correlate with the
+unique word at a few thirty-seconds of its own amplitude at an unrelated offset. With a
+strong burst 12 dB up, that error reaches three quarters of the weak gain in the worst
+draws and turns the phase by more than 45 degrees. In the model this happens when the weak
+burst arrives 14 to 16 samples after the strong one, so that the strong burst's payload
+enters the correlation window (about one draw in 40). After subtraction that error is gone. The refined gain goes into the weak context and the
 record.
 
 The soft buffer holds four passes of 256 symbols. In a frame of even number the strong pass
