@@ -84,11 +84,18 @@ module limonite_tb;
     .scan_out     (scan_out)
   );
 
+  function automatic real period_plusarg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0)
+      period = 12.195;
+    return period;
+  endfunction
+
   // run settings
   string test_name = "";
   string cases_folder = "tests/cases";
-  real   clk_period = 12.195;
-  real   clk_high = 6.097;
+  real   clk_period = period_plusarg();
+  real   clk_high = $floor(clk_period * 500.0) / 1000.0;
 
   // case files
   logic [35:0] stimulus [STIMULUS_DEPTH];
@@ -146,9 +153,6 @@ module limonite_tb;
 
   // clocks
   initial begin
-    if ($value$plusargs("period_ns=%f", clk_period) && clk_period <= 0.0)
-      clk_period = 12.195;
-    clk_high = $floor(clk_period * 500.0) / 1000.0;
     forever begin
       #(clk_period - clk_high) clk = 1'b1;
       #(clk_high) clk = 1'b0;
