@@ -1,0 +1,68 @@
+# Limonite sign-off, flat block from the ORFS flow
+
+include = "signoff/limonite.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/flow/results/sky130hd/limonite/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/limonite/base/6_final.odb"
+gds = "build/flow/results/sky130hd/limonite/base/6_final.gds"
+
+# SRAMs, with the antenna gate area that the flow's LEF copies add to each input
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_sram/addr0", "*u_sram/addr1", "*u_sram/wmask0"]
+reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no sky130hd cell drives; the SDC's max transition holds them instead"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its two-flop reset synchronizer (u_core_reset, u_port_reset)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets released through shift"
+
+# settings and counter crossing between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.request", "u_register_file.acknowledge", "u_register_file.core_has_settings"]
+reason = "request and acknowledge of the four-phase handshake, and the core's has-a-set level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.payload_*", "u_register_file.returned_data"]
+reason = "payload registers hold still while a transfer is open and are taken on the synchronized request or acknowledge"
+
+# scan
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after synthesis, and the RTL drives scan_out low until then"
