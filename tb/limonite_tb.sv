@@ -277,7 +277,7 @@ module limonite_tb;
     if (pending_accesses.size() != 0)
       return 1'b1;
     for (int i = event_index; i < event_count && int'(events[i][63:32]) <= cycle + horizon; i++)
-      if (events[i][31:24] inside {EVENT_WRITE, EVENT_READ_CHECK, EVENT_READ})
+      if (events[i][31:24] == EVENT_WRITE || events[i][31:24] == EVENT_READ_CHECK || events[i][31:24] == EVENT_READ)
         return 1'b1;
     return 1'b0;
   endfunction
