@@ -107,6 +107,7 @@ module limonite_tb;
   int          core_release_cycle = 0;
 
   // traffic state
+  bit          failed = 1'b0;
   bit          judge_outputs = 1'b0;
   bit          traffic_requested = 1'b0;
   bit          traffic_on = 1'b0;
@@ -136,8 +137,11 @@ module limonite_tb;
   bit          port_reset_previous = 1'b0;
   logic [15:0] rdata_previous = '0;
 
+  // $finish still lets the current time step complete, so only the first failure is printed
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s", reason);
+    if (!failed)
+      $display("BENCH FAIL %s", reason);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -172,35 +176,46 @@ module limonite_tb;
       events[i] = '0;
     for (int i = 0; i < EXPECTED_DEPTH; i++)
       expected[i] = '1;
+    load_cases();
+  end
 
-    if (!$value$plusargs("test=%s", test_name) || test_name == "")
+  task automatic load_cases();
+    if (!$value$plusargs("test=%s", test_name) || test_name == "") begin
       fail("no +test=<run> given");
+      return;
+    end
     void'($value$plusargs("cases=%s", cases_folder));
     $readmemh($sformatf("%s/%s/stimulus.hex", cases_folder, test_name), stimulus);
     $readmemh($sformatf("%s/%s/events.hex", cases_folder, test_name), events);
     $readmemh($sformatf("%s/%s/expected.hex", cases_folder, test_name), expected);
 
-    record_count = int'(expected[0]);
-    if (expected[0] > MAX_RECORDS)
+    if (expected[0] > MAX_RECORDS) begin
       fail($sformatf("expected.hex of %s missing or over %0d records", test_name, MAX_RECORDS));
+      return;
+    end
+    record_count = int'(expected[0]);
     for (int i = 0; i < EVENT_DEPTH && event_count == 0; i++) begin
       if (events[i][31:24] == EVENT_END) begin
         event_count = i + 1;
         end_cycle = int'(events[i][63:32]);
       end
-      else if (events[i][31:24] == 8'h00)
-        fail($sformatf("events.hex of %s missing or without an end event", test_name));
-      else if (i > 0 && events[i][63:32] < events[i - 1][63:32])
-        fail($sformatf("events.hex line %0d is out of cycle order", i + 2));
+      else if (events[i][31:24] == 8'h00 || (i > 0 && events[i][63:32] < events[i - 1][63:32])) begin
+        fail($sformatf("events.hex of %s missing, out of cycle order or without an end event", test_name));
+        return;
+      end
     end
-    if (event_count == 0)
+    if (event_count == 0) begin
       fail("events.hex has no end event");
+      return;
+    end
     for (int r = 0; r < record_count; r++)
-      if (int'(expected[1 + r * (RECORD_WORDS + 1)]) + LAST_WORD_LATENCY > end_cycle)
+      if (int'(expected[1 + r * (RECORD_WORDS + 1)]) + LAST_WORD_LATENCY > end_cycle) begin
         fail($sformatf("expected record %0d ends after the end event", r));
+        return;
+      end
     $display("run %s: %0d records, %0d events, end at cycle %0d, clk %.3f ns", test_name, record_count,
              event_count, end_cycle, clk_period);
-  end
+  endtask
 
   // watchdog
   initial begin
@@ -487,52 +502,69 @@ module limonite_tb;
 
     start = record_index < record_count ? int'(expected[1 + record_index * (RECORD_WORDS + 1)]) : 0;
     due = start + FIRST_WORD_LATENCY + word_index;
-    if (res_valid) begin
-      if (record_index >= record_count)
-        fail($sformatf("record beyond the %0d expected, at cycle %0d", record_count, cycle));
-      if (cycle != due)
-        fail($sformatf("word %0d of record %0d (slot start %0d) at cycle %0d, expected at cycle %0d", word_index,
-                       record_index, start, cycle, due));
-      word = expected[2 + record_index * (RECORD_WORDS + 1) + word_index];
-      if (res_data !== word)
-        fail($sformatf("word %0d of record %0d (slot start %0d) is 0x%08h, expected 0x%08h", word_index,
-                       record_index, start, res_data, word));
-      if (word_index == 0) begin
-        if (records_seen > 0 && (slot_period_min == 0 || cycle - first_word_cycle < slot_period_min))
-          slot_period_min = cycle - first_word_cycle;
-        first_word_cycle = cycle;
-      end
-      word_index++;
-      if (word_index == RECORD_WORDS) begin
-        if (records_seen == 0 || cycle - start < latency_min)
-          latency_min = cycle - start;
-        if (records_seen == 0 || cycle - start > latency_max)
-          latency_max = cycle - start;
-        records_seen++;
-        record_index++;
-        word_index = 0;
-      end
+    if (!res_valid) begin
+      if (record_index < record_count && cycle == due)
+        fail($sformatf("word %0d of record %0d (slot start %0d) missing at cycle %0d", word_index, record_index,
+                       start, cycle));
+      return;
     end
-    else if (record_index < record_count && cycle == due)
-      fail($sformatf("word %0d of record %0d (slot start %0d) missing at cycle %0d", word_index, record_index,
-                     start, cycle));
+
+    if (record_index >= record_count) begin
+      fail($sformatf("record beyond the %0d expected, at cycle %0d", record_count, cycle));
+      return;
+    end
+    if (cycle != due) begin
+      fail($sformatf("word %0d of record %0d (slot start %0d) at cycle %0d, expected at cycle %0d", word_index,
+                     record_index, start, cycle, due));
+      return;
+    end
+    word = expected[2 + record_index * (RECORD_WORDS + 1) + word_index];
+    if (res_data !== word) begin
+      fail($sformatf("word %0d of record %0d (slot start %0d) is 0x%08h, expected 0x%08h", word_index,
+                     record_index, start, res_data, word));
+      return;
+    end
+
+    if (word_index == 0) begin
+      if (records_seen > 0 && (slot_period_min == 0 || cycle - first_word_cycle < slot_period_min))
+        slot_period_min = cycle - first_word_cycle;
+      first_word_cycle = cycle;
+    end
+    word_index++;
+    if (word_index == RECORD_WORDS) begin
+      if (records_seen == 0 || cycle - start < latency_min)
+        latency_min = cycle - start;
+      if (records_seen == 0 || cycle - start > latency_max)
+        latency_max = cycle - start;
+      records_seen++;
+      record_index++;
+      word_index = 0;
+    end
   endtask
 
   task automatic finish_run();
-    if (record_index != record_count || word_index != 0)
+    if (record_index != record_count || word_index != 0) begin
       fail($sformatf("%0d of %0d records complete at the end event (cycle %0d)", record_index, record_count,
                      cycle));
-    if (host_busy || access_open || pending_accesses.size() != 0)
+      return;
+    end
+    if (host_busy || access_open || pending_accesses.size() != 0) begin
       fail($sformatf("register accesses still open at the end event (cycle %0d)", cycle));
+      return;
+    end
+    if (test_name == "workload" && records_seen < 2) begin
+      fail("workload run saw fewer than two records");
+      return;
+    end
+    if (failed)
+      return;
+
     if (records_seen > 0) begin
       $display("FIGURE latency_cycles %0d", latency_min);
       $display("FIGURE latency_cycles %0d", latency_max);
     end
-    if (test_name == "workload") begin
-      if (records_seen < 2)
-        fail("workload run saw fewer than two records");
+    if (test_name == "workload")
       $display("FIGURE slot_period_cycles %0d", slot_period_min);
-    end
     $display("%0d records checked, %0d events", records_seen, event_count);
     $display("BENCH PASS");
     $finish;
