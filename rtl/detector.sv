@@ -1,32 +1,33 @@
 // Collision detector: correlates the unique word at the 17 offsets -8..+8 while samples 0 to
-// 71 of the slot arrive, with one add or subtract per offset and part for each sample. From
-// offset 961 it walks the offsets in order through two squarers, keeps the strongest offset
-// and the strongest one at least two samples away, then reads back their correlations for
-// the gains and finds the power ratio with a serial divider. The result is written at a
-// fixed offset, well before offset 1000.
+// 71 of the slot arrive, with one add or subtract per offset and part for each sample. Once
+// the window has closed it walks the offsets in order through two squarers, keeps the
+// strongest offset and the strongest one at least two samples away, then reads back their
+// correlations for the gains and finds the power ratio with a serial divider. The result is
+// written at offset 991 and seen by the scheduler at 992.
 module detector
   import limonite_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic [9:0] frame_offset,
-  input  logic       slot_start,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [9:0]  frame_offset,
+  input  logic        slot_start,
   // the LLR scale and set number are not used here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  settings_t  settings,
+  input  settings_t   settings,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic       slot_valid,
-  input  logic       tap_valid,
-  input  logic [6:0] tap_index,
+  input  logic        slot_valid,
+  input  logic        tap_valid,
+  input  logic [6:0]  tap_index,
   input  logic [23:0] tap_data,
-  output arrivals_t  detected,
-  output logic       detected_write
+  output arrivals_t   detected,
+  output logic        detected_write
 );
 
   localparam int OFFSETS = 17;
   localparam int OFFSET_BITS = 5;
 
-  // search timeline, in cycles after the search starts at offset DETECT_CLOSE + 1
+  // search timeline, in steps counted from offset SEARCH_START + 1, the first cycle in
+  // which the last sample in time has been accumulated
   localparam int SEARCH_START = DETECT_CLOSE + 1;
   localparam int LAST_READ = OFFSETS - 1;
   localparam int LAST_UPDATE = LAST_READ + 3;
@@ -69,18 +70,21 @@ module detector
     assign symbol_bits[n] = unique_word[63 - 2 * n -: 2];
   end
 
-  // correlation accumulators
-  logic signed [19:0] correlation_i [OFFSETS];
-  logic signed [19:0] correlation_q [OFFSETS];
-  logic signed [19:0] term_i [OFFSETS];
-  logic signed [19:0] term_q [OFFSETS];
-  logic               negate_i [OFFSETS];
-  logic               negate_q [OFFSETS];
+  // symbol register: the sign and operand choice of every offset for the sample, one cycle
+  // after the tap so that the settings of a new slot are in place for its first sample
+  logic signed [12:0] symbol_sum;
+  logic signed [12:0] symbol_difference;
+  logic [OFFSETS-1:0] symbol_used;
+  logic [OFFSETS-1:0] symbol_swap;
+  logic [OFFSETS-1:0] negate_i;
+  logic [OFFSETS-1:0] negate_q;
 
   // Sample k of the slot falls in symbol (k - o) >> 1 at offset o. For (c0, c1) the
   // products r * conj(u) are: I = +-(rI + rQ) when c0 == c1, else +-(rI - rQ), negative
   // for c0 = 1; Q = +-(rI - rQ) when c0 == c1, else +-(rI + rQ), negative for c1 = 0.
-  always_comb begin
+  always_ff @(posedge clk) begin
+    symbol_sum        <= tap_sum;
+    symbol_difference <= tap_difference;
     for (int j = 0; j < OFFSETS; j++) begin
       int position;
       logic [4:0] symbol;
@@ -92,30 +96,45 @@ module detector
       code_0 = symbol_bits[symbol][1];
       code_1 = symbol_bits[symbol][0];
       used = tap_take && position >= 0 && position <= 63;
-      negate_i[j] = used && code_0;
-      negate_q[j] = used && !code_1;
-      if (!used) begin
+      symbol_used[j] <= used;
+      symbol_swap[j] <= (code_0 != code_1);
+      negate_i[j]    <= used && code_0;
+      negate_q[j]    <= used && !code_1;
+    end
+  end
+
+  // correlation accumulators
+  logic signed [19:0] correlation_i [OFFSETS];
+  logic signed [19:0] correlation_q [OFFSETS];
+  logic signed [19:0] term_i [OFFSETS];
+  logic signed [19:0] term_q [OFFSETS];
+
+  always_comb begin
+    for (int j = 0; j < OFFSETS; j++) begin
+      if (!symbol_used[j]) begin
         term_i[j] = '0;
         term_q[j] = '0;
       end else begin
-        term_i[j] = 20'((code_0 == code_1) ? tap_sum : tap_difference);
-        term_q[j] = 20'((code_0 == code_1) ? tap_difference : tap_sum);
+        term_i[j] = 20'(symbol_swap[j] ? symbol_difference : symbol_sum);
+        term_q[j] = 20'(symbol_swap[j] ? symbol_sum : symbol_difference);
       end
     end
   end
 
   // One adder per part: a subtraction adds the inverted term with a carry in, which rides
-  // on an extra low bit of the sum. The clear restarts the sum at the first sample.
+  // on an extra low bit of the sum. The accumulators are cleared in the cycle after the slot
+  // start, when the symbol register is always empty because no sample after offset 959
+  // is taken. The clear then gates the sum after the adder, not in front of it.
   always_ff @(posedge clk) begin
     for (int j = 0; j < OFFSETS; j++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic [20:0] sum_i;
       logic [20:0] sum_q;
       /* verilator lint_on UNUSEDSIGNAL */
-      sum_i = {tap_clear ? 20'd0 : correlation_i[j], 1'b1} + {term_i[j] ^ {20{negate_i[j]}}, negate_i[j]};
-      sum_q = {tap_clear ? 20'd0 : correlation_q[j], 1'b1} + {term_q[j] ^ {20{negate_q[j]}}, negate_q[j]};
-      correlation_i[j] <= sum_i[20:1];
-      correlation_q[j] <= sum_q[20:1];
+      sum_i = {correlation_i[j], 1'b1} + {term_i[j] ^ {20{negate_i[j]}}, negate_i[j]};
+      sum_q = {correlation_q[j], 1'b1} + {term_q[j] ^ {20{negate_q[j]}}, negate_q[j]};
+      correlation_i[j] <= tap_clear ? '0 : sum_i[20:1];
+      correlation_q[j] <= tap_clear ? '0 : sum_q[20:1];
     end
   end
 
@@ -172,19 +191,36 @@ module detector
     read_q      <= correlation_q[read_index];
   end
 
-  // power of each offset, P = (C >>> 4)^2 summed over both parts
+  // Power of each offset, P = (C >>> 4)^2 summed over both parts. Each square is split at
+  // bit 8, x^2 = h^2 * 2^16 + h*l * 2^9 + l^2, so that the 8 x 8 products fill one cycle
+  // and their sum the next; a whole 16 x 16 square left too little slack.
   logic signed [15:0] short_i;
   logic signed [15:0] short_q;
-  logic [31:0]        square_i;
-  logic [31:0]        square_q;
+  logic signed [7:0]  high_i;
+  logic signed [7:0]  high_q;
+  logic signed [8:0]  low_i;
+  logic signed [8:0]  low_q;
+  logic [14:0]        high_square_i;
+  logic [14:0]        high_square_q;
+  logic signed [16:0] cross_i;
+  logic signed [16:0] cross_q;
+  logic [15:0]        low_square_i;
+  logic [15:0]        low_square_q;
   logic               square_valid;
   logic [4:0]         square_offset;
+  logic [15:0]        high_sum;
+  logic signed [17:0] cross_sum;
+  logic [16:0]        low_sum;
   logic [31:0]        power;
   logic               power_valid;
   logic [4:0]         power_offset;
 
   assign short_i = read_i[19:4];
   assign short_q = read_q[19:4];
+  assign high_i  = short_i[15:8];
+  assign high_q  = short_q[15:8];
+  assign low_i   = {1'b0, short_i[7:0]};
+  assign low_q   = {1'b0, short_q[7:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,11 +232,21 @@ module detector
     end
   end
 
+  // The sum is taken modulo 2^32, where the negative cross terms wrap correctly because
+  // the power itself is below 2^31.
+  assign high_sum  = high_square_i + high_square_q;
+  assign cross_sum = cross_i + cross_q;
+  assign low_sum   = low_square_i + low_square_q;
+
   always_ff @(posedge clk) begin
-    square_i      <= 32'(short_i * short_i);
-    square_q      <= 32'(short_q * short_q);
+    high_square_i <= 15'(high_i * high_i);
+    high_square_q <= 15'(high_q * high_q);
+    cross_i       <= 17'(high_i * low_i);
+    cross_q       <= 17'(high_q * low_q);
+    low_square_i  <= 16'(low_i[7:0] * low_i[7:0]);
+    low_square_q  <= 16'(low_q[7:0] * low_q[7:0]);
     square_offset <= read_offset;
-    power         <= square_i + square_q;
+    power         <= {high_sum, 16'd0} + {{5{cross_sum[17]}}, cross_sum, 9'd0} + {15'd0, low_sum};
     power_offset  <= square_offset;
   end
 
