@@ -38,11 +38,16 @@ module detector
   localparam int WRITE_STEP = DIVIDE_START + DIVIDE_STEPS + 1;
 
   // tap register
-  logic              tap_take;
-  logic              tap_clear;
-  logic [6:0]        tap_position;
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
+  logic               tap_take;
+  logic               tap_clear;
+  logic [6:0]         tap_position;
   logic signed [12:0] tap_sum;
   logic signed [12:0] tap_difference;
+
+  assign sample_i = tap_data[23:12];
+  assign sample_q = tap_data[11:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,8 +61,8 @@ module detector
 
   always_ff @(posedge clk) begin
     tap_position   <= tap_index;
-    tap_sum        <= $signed({tap_data[23], tap_data[23:12]}) + $signed({tap_data[11], tap_data[11:0]});
-    tap_difference <= $signed({tap_data[23], tap_data[23:12]}) - $signed({tap_data[11], tap_data[11:0]});
+    tap_sum        <= 13'(sample_i) + 13'(sample_q);
+    tap_difference <= 13'(sample_i) - 13'(sample_q);
   end
 
   // unique word symbols, {c0, c1} for symbol n
@@ -303,7 +308,8 @@ module detector
   assign second_found = first_found && (second_power >= {8'd0, settings.threshold_2, 8'd0});
 
   // Power ratio floor(256 * P2 / P1), restoring division one quotient bit a cycle. P2 never
-  // exceeds P1, so P2 >= P1 (also P1 = 0) saturates to 255 without dividing.
+  // exceeds P1, so the ratio saturates to 255 exactly when they are equal, which also
+  // covers P1 = 0 when threshold 1 is zero.
   logic [31:0] remainder;
   logic [32:0] shifted;
   logic [7:0]  quotient;
