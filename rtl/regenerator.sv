@@ -1,8 +1,8 @@
 // Regenerator and subtractor: rebuilds the strong burst from its decoded bits and the
 // re-estimated gain line, and writes the residual back into the slot buffer in subtract role.
 // From offset 320 it reads one sample a cycle on port 1 and writes sat12(r - v) to the same
-// address on port 0 five cycles later. The gain line is a 32-bit accumulator for each part
-// that steps by 2*(B - A) every symbol, and the products by the symbols are sign choices.
+// address on port 0 five cycles later. The gain line Q(n) is kept as QI + QQ and QI - QQ,
+// which step every symbol, so each regenerated part is one of the two with a sign.
 module regenerator
   import limonite_pkg::*;
 (
@@ -33,7 +33,7 @@ module regenerator
   // symbols that an early burst has before the slot.
   localparam int LEAD = 8;
   localparam int GENERATE_START = SUBTRACT_START + SLOT_READ_LATENCY - 1 - LEAD;
-  localparam int DIFFERENCE_LOAD = GENERATE_START - 2;
+  localparam int DIFFERENCE_LOAD = GENERATE_START - 4;
   localparam int BANK_LAST = SUBTRACT_START + SLOT_SAMPLES + SLOT_READ_LATENCY - 1;
 
   function automatic logic [11:0] saturate12(input logic signed [17:0] value);
@@ -46,20 +46,11 @@ module regenerator
     return value[11:0];
   endfunction
 
-  // (x * sx - y * sy + 2^16) >>> 17 with each sign given as its code bit. Both negations
-  // are folded into one three-input sum as inversions and carries, to avoid two increments.
-  function automatic logic signed [16:0] regenerate(input logic signed [31:0] x,
-                                                    input logic signed [31:0] y,
-                                                    input logic x_negative,
-                                                    input logic y_negative);
-    logic [33:0] x_term;
-    logic [33:0] y_term;
-    logic [33:0] constant;
+  // (x + 2^16) >>> 17 or (-x + 2^16) >>> 17, the negation as an inversion and a carry
+  function automatic logic signed [16:0] round17(input logic signed [32:0] x,
+                                                 input logic negate);
     logic [33:0] sum;
-    x_term = 34'(x) ^ {34{x_negative}};
-    y_term = 34'(y) ^ {34{!y_negative}};
-    constant = 34'd65536 + 34'(x_negative) + 34'(!y_negative);
-    sum = x_term + y_term + constant;
+    sum = (34'(x) ^ {34{negate}}) + 34'd65536 + 34'(negate);
     return 17'(sum >> 17);
   endfunction
 
@@ -127,16 +118,19 @@ module regenerator
     end
   end
 
-  // gain line start, Q(0) = 256*A - 127*(B - A)
-  logic signed [24:0] difference_i;
-  logic signed [24:0] difference_q;
-  logic signed [31:0] line_i;
-  logic signed [31:0] line_q;
+  // gain line steps, B - A summed and differenced across the parts
+  // Q stays below 2^30 for any slot, so the two 33-bit lines never wrap and match the
+  // separate 32-bit accumulators of the specification.
+  logic signed [25:0] step_sum;
+  logic signed [25:0] step_difference;
+  logic signed [32:0] line_sum;
+  logic signed [32:0] line_difference;
 
   always_ff @(posedge bank_clk) begin
     if (frame_offset == 10'(DIFFERENCE_LOAD)) begin
-      difference_i <= 25'(estimate_b_i) - 25'(estimate_a_i);
-      difference_q <= 25'(estimate_b_q) - 25'(estimate_a_q);
+      step_sum <= 26'(estimate_b_i) + 26'(estimate_b_q) - 26'(estimate_a_i) - 26'(estimate_a_q);
+      step_difference <= 26'(estimate_b_i) - 26'(estimate_b_q) - 26'(estimate_a_i)
+                       + 26'(estimate_a_q);
     end
   end
 
@@ -184,22 +178,26 @@ module regenerator
     .next_state (encoder_next)
   );
 
+  // vI is +-(QI - QQ) or +-(QI + QQ) with the sign of sI, vQ the other line with the sign of sQ
   logic generate_in_burst;
   logic generate_symbol_end;
-  logic generate_code0;
-  logic generate_code1;
+  logic generate_swap;
+  logic generate_negate_i;
+  logic generate_negate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       generate_in_burst <= 1'b0;
       generate_symbol_end <= 1'b0;
-      generate_code0 <= 1'b0;
-      generate_code1 <= 1'b0;
+      generate_swap <= 1'b0;
+      generate_negate_i <= 1'b0;
+      generate_negate_q <= 1'b0;
     end else begin
       generate_in_burst <= in_burst;
       generate_symbol_end <= symbol_end;
-      generate_code0 <= code0;
-      generate_code1 <= code1;
+      generate_swap <= code0 ^ code1;
+      generate_negate_i <= code0;
+      generate_negate_q <= code1;
     end
   end
 
@@ -207,17 +205,25 @@ module regenerator
   logic signed [16:0] regenerated_i;
   logic signed [16:0] regenerated_q;
 
+  // Q(0) = 256*A + (B - A) - 128*(B - A) in three single additions, then 2*(B - A) at
+  // each symbol end
   always_ff @(posedge bank_clk) begin
-    if (frame_offset == 10'(GENERATE_START - 1)) begin
-      line_i <= (32'(estimate_a_i) <<< 8) - (32'(difference_i) <<< 7) + 32'(difference_i);
-      line_q <= (32'(estimate_a_q) <<< 8) - (32'(difference_q) <<< 7) + 32'(difference_q);
+    if (frame_offset == 10'(GENERATE_START - 3)) begin
+      line_sum <= (33'(estimate_a_i) + 33'(estimate_a_q)) <<< 8;
+      line_difference <= (33'(estimate_a_i) - 33'(estimate_a_q)) <<< 8;
+    end else if (frame_offset == 10'(GENERATE_START - 2)) begin
+      line_sum <= line_sum + 33'(step_sum);
+      line_difference <= line_difference + 33'(step_difference);
+    end else if (frame_offset == 10'(GENERATE_START - 1)) begin
+      line_sum <= line_sum - (33'(step_sum) <<< 7);
+      line_difference <= line_difference - (33'(step_difference) <<< 7);
     end else if (generate_symbol_end) begin
-      line_i <= line_i + (32'(difference_i) <<< 1);
-      line_q <= line_q + (32'(difference_q) <<< 1);
+      line_sum <= line_sum + (33'(step_sum) <<< 1);
+      line_difference <= line_difference + (33'(step_difference) <<< 1);
     end
     if (generate_in_burst) begin
-      regenerated_i <= regenerate(line_i, line_q, generate_code0, generate_code1);
-      regenerated_q <= regenerate(line_q, line_i, generate_code0, !generate_code1);
+      regenerated_i <= round17(generate_swap ? line_sum : line_difference, generate_negate_i);
+      regenerated_q <= round17(generate_swap ? line_difference : line_sum, generate_negate_q);
     end else begin
       regenerated_i <= '0;
       regenerated_q <= '0;
