@@ -1,5 +1,8 @@
 // Project's own behavioural model of the kit macro sky130_sram_1kbyte_1rw1r_8x1024_8, without access printing
 `timescale 1ns / 1ps
+// The kit's timing is modelled with blocking assignments and delays inside the
+// clocked processes, as in the kit's own model.
+/* verilator lint_off BLKSEQ */
 module sky130_sram_1kbyte_1rw1r_8x1024_8 (
 `ifdef USE_POWER_PINS
   inout vccd1,
