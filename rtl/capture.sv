@@ -62,13 +62,11 @@ module capture
   logic       extra_seen;
   logic       off_grid_seen;
   logic       frame_last;
-  logic       open_now;
   logic       accept;
   logic [8:0] address;
 
   assign frame_last = (frame_offset == 10'd1023);
-  assign open_now   = slot_start || slot_open;
-  assign accept     = slot_start || (input_valid && !input_start && open_now && !taken[9]);
+  assign accept     = slot_start || (input_valid && !input_start && slot_open && !taken[9]);
   assign address    = slot_start ? 9'd0 : taken[8:0];
 
   // A start that is not accepted before the grid exists came while the core had no
