@@ -1,9 +1,8 @@
 // Demapper: turns one arrival of a slot into 256 pairs of 4-bit LLRs in the soft buffer.
-// Each frame it runs the strong pass of ctx_strong from offset 16, then measures the weak
-// gain on the residual with the unique word from offset 320 and runs the weak pass with it.
-// Samples come two a cycle and go through a five-stage pipeline: sum, products,
-// derotated sum, shift and clamp, scale and round. The bit length of |g|^2 is taken from the
-// same multipliers: two tokens carry the gain's low and high parts through them before a pass.
+// Each frame it runs the strong pass of ctx_strong from offset 16, then measures the weak gain
+// on the residual with the unique word from offset 320 and runs the weak pass with it.
+// Samples come two a cycle through five stages (sum, Booth rows, derotated sum, shift, scale).
+// The bit length of |g|^2 comes from the same datapath, fed with the gain's parts before a pass.
 module demapper
   import limonite_pkg::*;
 (
@@ -234,10 +233,10 @@ module demapper
 
   // gain
   gain_t gain;
-  logic  square_low_inject;
-  logic  square_high_inject;
-  logic  signed [19:0] correlation_i;
-  logic  signed [19:0] correlation_q;
+  logic square_low_inject;
+  logic square_high_inject;
+  logic signed [19:0] correlation_i;
+  logic signed [19:0] correlation_q;
 
   assign square_low_inject = frame_offset == 10'd1 || frame_offset == 10'(WEAK_GAIN_LOAD + 1);
   assign square_high_inject = frame_offset == 10'd2 || frame_offset == 10'(WEAK_GAIN_LOAD + 2);

@@ -70,7 +70,8 @@ module reestimator
   end
 
   // Words come in order and shift down by one word each, so word w ends in bits 32w+31:32w.
-  // Bit 31 of a word is the earliest burst bit, hence the reversal.
+  // Bit 31 of a word is the earliest burst bit, hence the reversal. The clock gate passes
+  // exactly the eight edges of the words, so it is the only load enable of strong_bits.
   logic        bits_enable;
   logic        bits_clk;
   logic [31:0] word_reversed;

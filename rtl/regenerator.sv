@@ -33,7 +33,7 @@ module regenerator
   // symbols that an early burst has before the slot.
   localparam int LEAD = 8;
   localparam int GENERATE_START = SUBTRACT_START + SLOT_READ_LATENCY - 1 - LEAD;
-  localparam int DIFFERENCE_LOAD = GENERATE_START - 4;
+  localparam int STEP_LOAD = GENERATE_START - 4;
   localparam int BANK_LAST = SUBTRACT_START + SLOT_SAMPLES + SLOT_READ_LATENCY - 1;
 
   function automatic logic [11:0] saturate12(input logic signed [17:0] value);
@@ -65,7 +65,7 @@ module regenerator
     if (!rst_n) begin
       bank_enable <= 1'b0;
     end else begin
-      bank_enable <= next_offset >= 10'(DIFFERENCE_LOAD) && next_offset <= 10'(BANK_LAST);
+      bank_enable <= next_offset >= 10'(STEP_LOAD) && next_offset <= 10'(BANK_LAST);
     end
   end
 
@@ -127,7 +127,7 @@ module regenerator
   logic signed [32:0] line_difference;
 
   always_ff @(posedge bank_clk) begin
-    if (frame_offset == 10'(DIFFERENCE_LOAD)) begin
+    if (frame_offset == 10'(STEP_LOAD)) begin
       step_sum <= 26'(estimate_b_i) + 26'(estimate_b_q) - 26'(estimate_a_i) - 26'(estimate_a_q);
       step_difference <= 26'(estimate_b_i) - 26'(estimate_b_q) - 26'(estimate_a_i)
                        + 26'(estimate_a_q);
