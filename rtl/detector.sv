@@ -314,15 +314,17 @@ module detector
   logic [32:0] shifted;
   logic [7:0]  quotient;
   logic        ratio_full;
+  logic        dividing;
 
-  assign shifted = {remainder, 1'b0};
+  assign shifted  = {remainder, 1'b0};
+  assign dividing = searching && step > 5'(DIVIDE_START) && step <= 5'(DIVIDE_START + DIVIDE_STEPS);
 
   always_ff @(posedge clk) begin
     if (searching && step == 5'(DIVIDE_START)) begin
       remainder  <= second_power;
       quotient   <= '0;
       ratio_full <= (second_power >= best_power);
-    end else if (searching && step > 5'(DIVIDE_START) && step <= 5'(DIVIDE_START + DIVIDE_STEPS)) begin
+    end else if (dividing) begin
       if (shifted >= {1'b0, best_power}) begin
         remainder <= 32'(shifted - {1'b0, best_power});
         quotient  <= {quotient[6:0], 1'b1};

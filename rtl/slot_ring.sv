@@ -63,7 +63,8 @@ module slot_ring
   always @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < BUFFERS; b++) begin
-        assert (3'(cap_select[b]) + 3'(demap_select0[b]) + 3'(reest_select0[b]) + 3'(regen_select0[b]) <= 3'd1)
+        assert (3'(cap_select[b]) + 3'(demap_select0[b]) + 3'(reest_select0[b])
+                + 3'(regen_select0[b]) <= 3'd1)
           else $error("slot buffer %0d port 0 requested by two clients", b);
         assert (2'(demap_select1[b]) + 2'(reest_select1[b]) + 2'(regen_select1[b]) <= 2'd1)
           else $error("slot buffer %0d port 1 requested by two clients", b);

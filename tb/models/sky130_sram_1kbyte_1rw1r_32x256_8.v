@@ -1,4 +1,5 @@
-// Project's own behavioural model of the kit macro sky130_sram_1kbyte_1rw1r_32x256_8, without access printing
+// Project's own behavioural model of the kit macro sky130_sram_1kbyte_1rw1r_32x256_8
+// It keeps the kit's read timing and leaves out the kit model's printing of every access.
 `timescale 1ns / 1ps
 // The kit's timing is modelled with blocking assignments and delays inside the
 // clocked processes, as in the kit's own model.
