@@ -84,10 +84,10 @@ module demapper
     return rounded[3:0];
   endfunction
 
-  // radix-4 Booth digits of a 13-bit z, each as {negative, two, one}
+  // radix-4 Booth digits of a 13-bit z, digit k as {negative, two, one} in bits 3k+2:3k
   localparam int DIGITS = 7;
 
-  typedef logic [DIGITS-1:0][2:0] digits_t;
+  typedef logic [3*DIGITS-1:0] digits_t;
 
   function automatic digits_t booth_digits(input logic signed [12:0] z);
     logic [14:0] window;
@@ -96,7 +96,7 @@ module demapper
     window = {z[12], z, 1'b0};
     for (int k = 0; k < DIGITS; k++) begin
       triple = window[2 * k +: 3];
-      digits[k] = {triple[2], triple == 3'b011 || triple == 3'b100, triple[0] ^ triple[1]};
+      digits[3 * k +: 3] = {triple[2], triple == 3'b011 || triple == 3'b100, triple[0] ^ triple[1]};
     end
     return digits;
   endfunction
@@ -203,8 +203,11 @@ module demapper
   logic [1:0] issue_unique;
 
   // unique-word code bits of the symbol, for the correlation only
-  assign issue_unique = {ctx_weak.settings.unique_word[6'd63 - {issue_symbol[4:0], 1'b0}],
-                         ctx_weak.settings.unique_word[6'd62 - {issue_symbol[4:0], 1'b0}]};
+  logic [63:0] unique_word;
+
+  assign unique_word = ctx_weak.settings.unique_word;
+  assign issue_unique = {unique_word[6'd63 - {issue_symbol[4:0], 1'b0}],
+                         unique_word[6'd62 - {issue_symbol[4:0], 1'b0}]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,13 +307,23 @@ module demapper
   digits_t            digits_i;
   digits_t            digits_q;
 
+  logic signed [12:0] square_low_i;
+  logic signed [12:0] square_low_q;
+  logic signed [12:0] square_high_i;
+  logic signed [12:0] square_high_q;
+
+  assign square_low_i = {1'b0, gain.i[11:0]};
+  assign square_low_q = {1'b0, gain.q[11:0]};
+  assign square_high_i = 13'($signed(gain.i[15:12]));
+  assign square_high_q = 13'($signed(gain.q[15:12]));
+
   always_comb begin
     if (square_low_inject) begin
-      z_next_i = {1'b0, gain.i[11:0]};
-      z_next_q = {1'b0, gain.q[11:0]};
+      z_next_i = square_low_i;
+      z_next_q = square_low_q;
     end else if (square_high_inject) begin
-      z_next_i = 13'($signed(gain.i[15:12]));
-      z_next_q = 13'($signed(gain.q[15:12]));
+      z_next_i = square_high_i;
+      z_next_q = square_high_q;
     end else begin
       z_next_i = 13'(sample0_i) + 13'(sample1_i);
       z_next_q = 13'(sample0_q) + 13'(sample1_q);
@@ -377,96 +390,98 @@ module demapper
   // reduced to a sum and a carry word here. The next stage adds those two words, because a
   // whole multiplier and its final adder take more than the cycle at the slow corner.
   localparam int ROWS = 16;
+  localparam int WIDTH = 30;
 
-  typedef logic [29:0] row_t;
+  typedef logic [WIDTH-1:0] row_t;
+  typedef logic [2*WIDTH-1:0] pair_t;
 
-  function automatic void compress(input row_t a, input row_t b, input row_t c,
-                                   output row_t sum, output row_t carry);
-    sum = a ^ b ^ c;
+  // 3:2 compressor, carry row above the sum row
+  function automatic pair_t compress(input row_t a, input row_t b, input row_t c);
+    row_t carry;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
   endfunction
 
-  // z * g (or -z * g when negate is set) as Booth rows and a row of the negation carries
-  function automatic void booth_rows(input digits_t digits, input logic signed [15:0] g,
-                                     input logic negate, output row_t rows [DIGITS],
-                                     output row_t carries);
-    logic negative;
-    row_t magnitude;
-    carries = '0;
+  // z * g (or -z * g when negate is set) as seven Booth rows and a row of negation carries
+  function automatic logic [(DIGITS+1)*WIDTH-1:0] booth_rows(input digits_t digits,
+                                                             input logic signed [15:0] g,
+                                                             input logic negate);
+    logic [(DIGITS+1)*WIDTH-1:0] rows;
+    logic                        negative;
+    row_t                        magnitude;
+    rows = '0;
     for (int k = 0; k < DIGITS; k++) begin
-      negative = digits[k][2] ^ negate;
-      magnitude = digits[k][0] ? 30'(g) : (digits[k][1] ? 30'(g) << 1 : '0);
-      rows[k] = (negative ? ~magnitude : magnitude) << (2 * k);
-      carries[2 * k] = negative;
+      negative = digits[3 * k + 2] ^ negate;
+      magnitude = digits[3 * k] ? WIDTH'(g) : (digits[3 * k + 1] ? WIDTH'(g) << 1 : '0);
+      rows[WIDTH * k +: WIDTH] = (negative ? ~magnitude : magnitude) << (2 * k);
+      rows[WIDTH * DIGITS + 2 * k] = negative;
     end
+    return rows;
   endfunction
 
-  // sixteen rows to two in six levels of 3:2 compressors
-  function automatic void reduce(input row_t rows [ROWS], output row_t sum, output row_t carry);
-    row_t level1 [11];
-    row_t level2 [8];
-    row_t level3 [6];
-    row_t level4 [4];
-    row_t level5 [3];
+  // sixteen rows to a carry and a sum row in six levels of 3:2 compressors
+  function automatic pair_t reduce(input logic [ROWS*WIDTH-1:0] rows);
+    logic [11*WIDTH-1:0] level1;
+    logic [8*WIDTH-1:0]  level2;
+    logic [6*WIDTH-1:0]  level3;
+    logic [4*WIDTH-1:0]  level4;
+    logic [3*WIDTH-1:0]  level5;
     for (int k = 0; k < 5; k++) begin
-      compress(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2], level1[2 * k], level1[2 * k + 1]);
+      level1[2 * WIDTH * k +: 2 * WIDTH] = compress(rows[WIDTH * (3 * k) +: WIDTH],
+                                                    rows[WIDTH * (3 * k + 1) +: WIDTH],
+                                                    rows[WIDTH * (3 * k + 2) +: WIDTH]);
     end
-    level1[10] = rows[15];
+    level1[10 * WIDTH +: WIDTH] = rows[15 * WIDTH +: WIDTH];
     for (int k = 0; k < 3; k++) begin
-      compress(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2], level2[2 * k], level2[2 * k + 1]);
+      level2[2 * WIDTH * k +: 2 * WIDTH] = compress(level1[WIDTH * (3 * k) +: WIDTH],
+                                                    level1[WIDTH * (3 * k + 1) +: WIDTH],
+                                                    level1[WIDTH * (3 * k + 2) +: WIDTH]);
     end
-    level2[6] = level1[9];
-    level2[7] = level1[10];
+    level2[6 * WIDTH +: 2 * WIDTH] = level1[9 * WIDTH +: 2 * WIDTH];
     for (int k = 0; k < 2; k++) begin
-      compress(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2], level3[2 * k], level3[2 * k + 1]);
+      level3[2 * WIDTH * k +: 2 * WIDTH] = compress(level2[WIDTH * (3 * k) +: WIDTH],
+                                                    level2[WIDTH * (3 * k + 1) +: WIDTH],
+                                                    level2[WIDTH * (3 * k + 2) +: WIDTH]);
     end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
+    level3[4 * WIDTH +: 2 * WIDTH] = level2[6 * WIDTH +: 2 * WIDTH];
     for (int k = 0; k < 2; k++) begin
-      compress(level3[3 * k], level3[3 * k + 1], level3[3 * k + 2], level4[2 * k], level4[2 * k + 1]);
+      level4[2 * WIDTH * k +: 2 * WIDTH] = compress(level3[WIDTH * (3 * k) +: WIDTH],
+                                                    level3[WIDTH * (3 * k + 1) +: WIDTH],
+                                                    level3[WIDTH * (3 * k + 2) +: WIDTH]);
     end
-    compress(level4[0], level4[1], level4[2], level5[0], level5[1]);
-    level5[2] = level4[3];
-    compress(level5[0], level5[1], level5[2], sum, carry);
+    level5[0 +: 2 * WIDTH] = compress(level4[0 +: WIDTH], level4[WIDTH +: WIDTH],
+                                      level4[2 * WIDTH +: WIDTH]);
+    level5[2 * WIDTH +: WIDTH] = level4[3 * WIDTH +: WIDTH];
+    return compress(level5[0 +: WIDTH], level5[WIDTH +: WIDTH], level5[2 * WIDTH +: WIDTH]);
   endfunction
 
-  logic               p_valid;
-  kind_t              p_kind;
-  logic signed [15:0] gain_i;
-  logic signed [15:0] gain_q;
-  row_t               rows_i [ROWS];
-  row_t               rows_q [ROWS];
-  row_t               sum_i;
-  row_t               sum_q;
-  row_t               carry_i;
-  row_t               carry_q;
-  row_t               partial_sum_i;
-  row_t               partial_sum_q;
-  row_t               partial_carry_i;
-  row_t               partial_carry_q;
+  logic                  p_valid;
+  kind_t                 p_kind;
+  logic signed [15:0]    gain_i;
+  logic signed [15:0]    gain_q;
+  logic [(DIGITS+1)*WIDTH-1:0] rows_ii;
+  logic [(DIGITS+1)*WIDTH-1:0] rows_qq;
+  logic [(DIGITS+1)*WIDTH-1:0] rows_qi;
+  logic [(DIGITS+1)*WIDTH-1:0] rows_iq;
+  pair_t                 partial_i;
+  pair_t                 partial_q;
+  row_t                  sum_i;
+  row_t                  sum_q;
+  row_t                  carry_i;
+  row_t                  carry_q;
 
   assign gain_i = gain.i;
   assign gain_q = gain.q;
 
   // yI = zI*gI + zQ*gQ, yQ = zQ*gI - zI*gQ
-  always_comb begin
-    row_t rows [DIGITS];
-    row_t carries;
-    booth_rows(digits_i, gain_i, 1'b0, rows, carries);
-    for (int k = 0; k < DIGITS; k++) rows_i[k] = rows[k];
-    rows_i[14] = carries;
-    booth_rows(digits_q, gain_q, 1'b0, rows, carries);
-    for (int k = 0; k < DIGITS; k++) rows_i[DIGITS + k] = rows[k];
-    rows_i[15] = carries;
-    booth_rows(digits_q, gain_i, 1'b0, rows, carries);
-    for (int k = 0; k < DIGITS; k++) rows_q[k] = rows[k];
-    rows_q[14] = carries;
-    booth_rows(digits_i, gain_q, 1'b1, rows, carries);
-    for (int k = 0; k < DIGITS; k++) rows_q[DIGITS + k] = rows[k];
-    rows_q[15] = carries;
-    reduce(rows_i, partial_sum_i, partial_carry_i);
-    reduce(rows_q, partial_sum_q, partial_carry_q);
-  end
+  assign rows_ii = booth_rows(digits_i, gain_i, 1'b0);
+  assign rows_qq = booth_rows(digits_q, gain_q, 1'b0);
+  assign rows_qi = booth_rows(digits_q, gain_i, 1'b0);
+  assign rows_iq = booth_rows(digits_i, gain_q, 1'b1);
+  assign partial_i = reduce({rows_qq[DIGITS * WIDTH +: WIDTH], rows_ii[DIGITS * WIDTH +: WIDTH],
+                             rows_qq[0 +: DIGITS * WIDTH], rows_ii[0 +: DIGITS * WIDTH]});
+  assign partial_q = reduce({rows_iq[DIGITS * WIDTH +: WIDTH], rows_qi[DIGITS * WIDTH +: WIDTH],
+                             rows_iq[0 +: DIGITS * WIDTH], rows_qi[0 +: DIGITS * WIDTH]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -479,10 +494,10 @@ module demapper
   end
 
   always_ff @(posedge bank_clk) begin
-    sum_i <= partial_sum_i;
-    sum_q <= partial_sum_q;
-    carry_i <= partial_carry_i;
-    carry_q <= partial_carry_q;
+    sum_i <= partial_i[0 +: WIDTH];
+    sum_q <= partial_q[0 +: WIDTH];
+    carry_i <= partial_i[WIDTH +: WIDTH];
+    carry_q <= partial_q[WIDTH +: WIDTH];
   end
 
   // derotated sum stage

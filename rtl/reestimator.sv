@@ -92,9 +92,13 @@ module reestimator
     .gated_clk   (bits_clk)
   );
 
+  logic word_valid;
+
+  assign word_valid = store_pending[1];
+
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      word_reversed[j] = store_pending[1] && store_data[31 - j];
+      word_reversed[j] = word_valid && store_data[31 - j];
     end
   end
 
