@@ -1,0 +1,62 @@
+# ORFS settings for Limonite on sky130hd, run from the repository root
+
+export DESIGN_NAME = limonite
+export DESIGN_NICKNAME = limonite
+export PLATFORM = sky130hd
+export NUM_CORES = 8
+
+PDK_ROOT ?= /opt/pdk
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# views
+# The LEF and Liberty copies under build/views come from 'make views': antenna
+# gate area on the SRAM inputs, and no 0.04 ns slew limit on their pins.
+VIEWS = $(abspath build/views)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# constraints
+export SDC_FILE = $(abspath constraints/func.sdc)
+export LIMONITE_SDC = $(SDC_FILE)
+
+# synthesis
+export VERILOG_FILES = $(abspath rtl/limonite_pkg.sv $(filter-out rtl/limonite_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 12195
+# The ACS recursion sets the clock: the delay script of ABC_AREA, prefix adders
+# from Yosys in place of the platform's ripple map, and no ABC pass inside synth.
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# Bands and channels follow the macro pin plan: a north band for the register
+# file and the north row's read registers, a south band for the south row's,
+# 90 um channels between columns and logic at the west end beside the samples.
+export FLOW_DIR = $(abspath flow)
+export NORTH_BAND_UM = 100
+export SOUTH_BAND_UM = 80
+export SPINE_MINIMUM_UM = 700
+export WEST_ZONE_UM = 150
+export MACRO_CHANNEL_UM = 90
+export MACRO_HALO_UM = 10
+export TAP_DISTANCE = 14
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/fence.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = met4
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
+export PLACE_DENSITY = 0.60

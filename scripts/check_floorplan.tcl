@@ -1,0 +1,282 @@
+# Placed design against the floorplan and scan targets
+# Usage: openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB naming another database.
+# Items listed as check_floorplan.ITEM in signoff/pending are reported and do not fail.
+
+set database build/flow/results/sky130hd/limonite/base/3_3_place_gp.odb
+if {[info exists ::env(CHECK_ODB)]} {
+  set database $::env(CHECK_ODB)
+}
+if {![file exists $database]} {
+  puts "check_floorplan: FAIL database: $database is missing"
+  exit 1
+}
+read_db $database
+
+proc flow_setting {name} {
+  set stream [open flow/config.mk]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line "^export $name *=\\s*(\\S+)" $text -> value]} {
+    error "flow/config.mk sets no $name"
+  }
+  return $value
+}
+set ::env(FLOW_DIR) flow
+source flow/layout.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set results {}
+
+proc record {item failures} {
+  lappend ::results [list $item $failures]
+}
+
+proc area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# utilization on the routed design
+# Flops not yet scan flops are counted as scan flops, and the clock tree and
+# repair at the 12% that the floorplan allowed.
+set cells 0.0
+set macros 0.0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + [area $master]}]
+    continue
+  }
+  set cells [expr {$cells + [area $master]}]
+  set name [$master getName]
+  if {[string match sky130_fd_sc_hd__*df* $name] && ![string match sky130_fd_sc_hd__sdf* $name]} {
+    incr plain_flops
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set scan_growth [expr {$plain_flops * ([area [$db findMaster sky130_fd_sc_hd__sdfxtp_1]] - [area [$db findMaster sky130_fd_sc_hd__dfxtp_1]])}]
+set now [expr {100 * ($cells + $macros) / $core_area}]
+set routed [expr {100 * (($cells + $scan_growth) * 1.12 + $macros) / $core_area}]
+puts [format "utilization: %.1f%% placed, %.1f%% expected when routed, target 46%%" $now $routed]
+record utilization [expr {abs($routed - 46) > 3 ? [list [format "expected %.1f%% when routed, outside 43 to 49%%" $routed]] : {}}]
+
+# macro rows and orientations
+set failures {}
+foreach column [macro_columns] {
+  foreach name $column orient {R0 MX} {
+    set inst [find_macro $name]
+    if {[$inst getOrient] ne $orient} {
+      lappend failures "$name is [$inst getOrient], not $orient"
+    }
+  }
+}
+record macro_orientation $failures
+
+# halos and channels
+set halo [dbu [flow_setting MACRO_HALO_UM]]
+set channel [dbu 60]
+set macro_list {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_list $inst
+  }
+}
+set failures {}
+proc near_macro {box macro halo} {
+  set keepout [$macro getBBox]
+  return [expr {[$box xMin] < [$keepout xMax] + $halo && [$box xMax] > [$keepout xMin] - $halo \
+    && [$box yMin] < [$keepout yMax] + $halo && [$box yMax] > [$keepout yMin] - $halo}]
+}
+foreach row [$block getRows] {
+  foreach macro $macro_list {
+    if {[near_macro [$row getBBox] $macro $halo]} {
+      lappend failures "row [$row getName] reaches into the halo of [$macro getName]"
+    }
+  }
+}
+
+# Cells are held to the halo once they are legal. Global placement leaves them
+# overlapping, and there the rows above keep them out.
+if {![catch {check_placement} message]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach macro $macro_list {
+      if {[near_macro [$inst getBBox] $macro $halo]} {
+        lappend failures "[$inst getName] within the halo of [$macro getName]"
+      }
+    }
+  }
+}
+foreach inst $macro_list {
+  foreach other $macro_list {
+    if {[string compare [$other getName] [$inst getName]] <= 0} {
+      continue
+    }
+    set a [$inst getBBox]
+    set b [$other getBBox]
+    set gap_x [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+    set gap_y [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+    if {max($gap_x, $gap_y) < $channel} {
+      lappend failures [format "%s and %s leave %.1f um" [$inst getName] [$other getName] [um [expr {max($gap_x, $gap_y)}]]]
+    }
+  }
+}
+record macro_keepout $failures
+
+# pin sides
+set die [$block getDieArea]
+set sides {
+  west  {^(clk|rst_n|smp_.*)$}
+  east  {^res_}
+  north {^(reg_.*|scan_in\[7\]|scan_out\[7\])$}
+  south {^(scan_enable|scan_mode|scan_in\[[0-6]\]|scan_out\[[0-6]\])$}
+}
+set failures {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wanted ""
+  foreach {side pattern} $sides {
+    if {$wanted eq "" && [regexp $pattern $name]} {
+      set wanted $side
+    }
+  }
+  set box [$bterm getBBox]
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend failures "$name is not placed"
+    continue
+  }
+  set found [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" \
+    : [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+  if {$found ne $wanted} {
+    lappend failures "$name on the $found edge, wanted $wanted"
+  }
+}
+record pin_sides $failures
+
+# routing layers: signals on met1 to met4, supplies and their pins on met5
+set failures {}
+foreach {setting wanted} {MAX_ROUTING_LAYER met4} {
+  if {[flow_setting $setting] ne $wanted} {
+    lappend failures "flow/config.mk sets $setting to [flow_setting $setting], not $wanted"
+  }
+}
+set top_signal [[[$db getTech] findLayer met4] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$supply && [$layer getName] ne "met5"} {
+        lappend failures "supply pin [$bterm getName] on [$layer getName]"
+      } elseif {!$supply && [$layer getRoutingLevel] > $top_signal} {
+        lappend failures "signal pin [$bterm getName] on [$layer getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+        lappend failures "net [$net getName] routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set layers {}
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          dict set layers [[$shape getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  if {![dict exists $layers met5]} {
+    lappend failures "$name has no met5 straps"
+  }
+}
+record routing_layers $failures
+
+# scan chains: eight, each from scan_in[i] to scan_out[i] through scan flops
+
+# The cell behind a net's buffers, or none.
+proc source_master {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      return [[$inst getMaster] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set failures {}
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set driver [source_master [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$driver eq "" || [string match sky130_fd_sc_hd__conb* $driver]} {
+    lappend failures "scan_out\[$chain\] is tied off: chain $chain is not yet stitched"
+  } else {
+    incr stitched
+  }
+}
+if {$plain_flops} {
+  lappend failures "$plain_flops flops are not scan flops"
+}
+puts "scan chains: $stitched of 8 stitched"
+record scan_chains $failures
+
+# report, with the pending list
+set pending {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^check_floorplan\.(\S+)} $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $stream
+}
+set failed 0
+foreach result $::results {
+  lassign $result item failures
+  if {![llength $failures]} {
+    puts "check_floorplan: PASS $item"
+    continue
+  }
+  set verdict [expr {$item in $pending ? "PENDING" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  puts "check_floorplan: $verdict $item ([llength $failures])"
+  foreach failure [lrange $failures 0 9] {
+    puts "  $failure"
+  }
+}
+exit [expr {$failed ? 1 : 0}]
