@@ -76,8 +76,10 @@ module viterbi
   // soft-buffer reads, one LLR pair on every odd offset
   assign read_position = 9'((next_offset - STRONG_READ_START) >> 1);
 
-  always_ff @(posedge clk) begin
-    if (frame_offset == WEAK_REGION_LATCH) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weak_region <= 1'b0;
+    end else if (frame_offset == WEAK_REGION_LATCH) begin
       weak_region <= frame_number[0];
     end
   end
