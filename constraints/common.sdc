@@ -37,14 +37,18 @@ set core_clock [at_mean_arrival clk]
 set port_clock [at_mean_arrival reg_clk]
 
 # clk and reg_clk crossings
-# Both directions go through two-flop synchronizers under a request and acknowledge
-# handshake. Data must settle within one period of the capturing clock, ahead of the
-# synchronized control that qualifies it, so the path keeps that bound and loses only
-# its hold check.
+# Both directions pass two-flop synchronizers under a request and acknowledge
+# handshake. The data must settle within one period of the capturing clock, ahead
+# of the synchronized control that qualifies it, so each path keeps that bound and
+# loses only its hold check.
+
+# core to register port, within one reg_clk period
 set_max_delay -ignore_clock_latency [get_property [get_clocks reg_clk] period] \
   -from [get_clocks clk] -to [get_clocks reg_clk]
+# register port to core, within one clk period
 set_max_delay -ignore_clock_latency [get_property [get_clocks clk] period] \
   -from [get_clocks reg_clk] -to [get_clocks clk]
-# Hold between unrelated clocks has no meaning once the bound above is kept.
+# no hold between unrelated clocks once the bound above is kept
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# and none from reg_clk to clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

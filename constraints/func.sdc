@@ -43,7 +43,7 @@ set_output_delay {*}$port_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # rst_n and reg_rst_n are asynchronous and reach only their reset synchronizers
-# here. The bound keeps each synchronizer close to its pin, and hold has no meaning
-# for an unclocked input.
+# here. The bound keeps each synchronizer close to its pin.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n reg_rst_n}]
+# no hold check on an unclocked input
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -5,8 +5,9 @@ create_clock -name clk -period 50.000 [get_ports clk]
 create_clock -name reg_clk -period 50.000 [get_ports reg_clk]
 
 # test controls
-# Shift holds the chains open and the reset synchronizers bypassed.
+# scan_enable high for the whole of shift, so every register takes its chain input
 set_case_analysis 1 [get_ports scan_enable]
+# scan_mode high, so the resets bypass their synchronizers as the tester drives them
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/common.sdc
@@ -31,4 +32,5 @@ set_output_delay {*}$port_clock -min 0.0 $port_outputs
 # With the synchronizers bypassed, rst_n and reg_rst_n reach every register's reset
 # pin directly. They stay asynchronous, and the bound allows for the reset tree.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n reg_rst_n}]
+# no hold check on an unclocked input
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
