@@ -53,8 +53,7 @@ module viterbi
   logic [9:0]  acs_offset;
   logic        weak_region;
   logic        second_half;
-  logic        load_start;
-  logic        trace_start;
+  logic        pass_end;
   logic        trace_weak;
   logic [3:0][4:0] branch_metric;
   logic [3:0][5:0] branch_delta;
@@ -100,10 +99,20 @@ module viterbi
     end
   end
 
-  // step halves and the start-metric load after the last step of each pass
+  // step halves, and the last half of each pass, after which the metrics
+  // restart and traceback begins
   always_ff @(posedge clk) begin
     second_half <= next_offset[0];
-    load_start <= (next_offset == STRONG_LAST_HALF) || (next_offset == WEAK_LAST_HALF);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_end <= 1'b0;
+      trace_weak <= 1'b0;
+    end else begin
+      pass_end <= (next_offset == STRONG_LAST_HALF) || (next_offset == WEAK_LAST_HALF);
+      trace_weak <= (next_offset == WEAK_LAST_HALF);
+    end
   end
 
   branch_metrics u_branch_metrics (
@@ -117,27 +126,17 @@ module viterbi
   acs_array u_acs_array (
     .clk           (clk),
     .second_half   (second_half),
-    .load_start    (load_start),
+    .load_start    (pass_end),
     .branch_metric (branch_metric),
     .branch_delta  (branch_delta),
     .decisions     (decisions)
   );
 
   // traceback of the pass that has just finished
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trace_start <= 1'b0;
-      trace_weak <= 1'b0;
-    end else begin
-      trace_start <= (next_offset == STRONG_LAST_HALF) || (next_offset == WEAK_LAST_HALF);
-      trace_weak <= (next_offset == WEAK_LAST_HALF);
-    end
-  end
-
   traceback u_traceback (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .start               (trace_start),
+    .start               (pass_end),
     .start_weak          (trace_weak),
     .start_slot_valid    (trace_weak ? ctx_output.valid : ctx_strong.valid),
     .start_arrival_valid (trace_weak ? ctx_output.arrivals.count >= 2'd2 : ctx_strong.arrivals.count >= 2'd1),
@@ -188,6 +187,7 @@ module viterbi
     .port0_address    (survivor_0_address),
     .port0_write_data (decisions),
     .port0_read_data  (survivor_0_data),
+    // port 1 unused
     .port1_enable     (1'b0),
     .port1_address    (9'd0),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -202,6 +202,7 @@ module viterbi
     .port0_address    (survivor_1_address),
     .port0_write_data (decisions),
     .port0_read_data  (survivor_1_data),
+    // port 1 unused
     .port1_enable     (1'b0),
     .port1_address    (9'd0),
     /* verilator lint_off PINCONNECTEMPTY */
