@@ -57,7 +57,7 @@ reason = "request and acknowledge of the four-phase handshake, and the core's ha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.payload_*", "u_register_file.returned_data"]
+from = ["u_register_file.payload_*", "u_register_file.counter_select", "u_register_file.returned_data"]
 reason = "payload registers hold still while a transfer is open and are taken on the synchronized request or acknowledge"
 
 # scan
