@@ -9,7 +9,8 @@ set core_right [um [$core xMax]]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 
-# A top edge 0.8 um above a 6.9 um routing cell boundary routes; others overflowed.
+# SRAM top edges go 0.8 um above a multiple of the 6.9 um global-routing cell,
+# the offset at which their top-edge pins route on this kit.
 proc top_on_grid {top} {
   return [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}]
 }
