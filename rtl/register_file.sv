@@ -124,25 +124,27 @@ module register_file
 
   // local read data
   logic        core_settings_seen;
+  logic [15:0] register_value [16];
   logic [15:0] read_value;
 
-  always_comb begin
-    read_value = '0;
-    if (!write_in) begin
-      case (address_in)
-        ADDRESS_ID: read_value = BLOCK_ID;
-        ADDRESS_STATUS: read_value = {8'h00, committed.set_number, 3'b000, core_settings_seen};
-        ADDRESS_UW_0: read_value = shadow_unique_word[15:0];
-        ADDRESS_UW_1: read_value = shadow_unique_word[31:16];
-        ADDRESS_UW_2: read_value = shadow_unique_word[47:32];
-        ADDRESS_UW_3: read_value = shadow_unique_word[63:48];
-        ADDRESS_THRESHOLD_1: read_value = shadow_threshold_1;
-        ADDRESS_THRESHOLD_2: read_value = shadow_threshold_2;
-        ADDRESS_LLR_SCALE: read_value = {12'h000, shadow_llr_scale};
-        default: ;
-      endcase
-    end
-  end
+  assign register_value[0] = BLOCK_ID;
+  assign register_value[1] = {8'h00, committed.set_number, 3'b000, core_settings_seen};
+  assign register_value[2] = 16'h0000;
+  assign register_value[3] = 16'h0000;
+  assign register_value[4] = shadow_unique_word[15:0];
+  assign register_value[5] = shadow_unique_word[31:16];
+  assign register_value[6] = shadow_unique_word[47:32];
+  assign register_value[7] = shadow_unique_word[63:48];
+  assign register_value[8] = shadow_threshold_1;
+  assign register_value[9] = shadow_threshold_2;
+  assign register_value[10] = {12'h000, shadow_llr_scale};
+  assign register_value[11] = 16'h0000;
+  assign register_value[12] = 16'h0000;
+  assign register_value[13] = 16'h0000;
+  assign register_value[14] = 16'h0000;
+  assign register_value[15] = 16'h0000;
+
+  assign read_value = !write_in && address_in[7:4] == 4'h0 ? register_value[address_in[3:0]] : 16'h0000;
 
   // crossing initiator
   typedef enum logic [1:0] {
@@ -233,7 +235,11 @@ module register_file
       case (host_state)
         HOST_IDLE: begin
           if (request_in) begin
-            host_state <= needs_core ? HOST_CORE : HOST_LOCAL;
+            if (needs_core) begin
+              host_state <= HOST_CORE;
+            end else begin
+              host_state <= HOST_LOCAL;
+            end
             reg_rdata <= read_value;
           end
         end

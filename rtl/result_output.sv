@@ -114,28 +114,26 @@ module result_output
   assign strong_found = ctx_output.arrivals.count != 2'd0;
   assign weak_found = ctx_output.arrivals.count == 2'd2;
 
-  always_comb begin
-    header[0] = {ctx_output.tag,
-                 ctx_output.sample_count,
-                 ctx_output.arrivals.count,
-                 ctx_output.strong_crc_ok,
-                 ctx_output.weak_crc_ok,
-                 ctx_output.sample_count < 10'(SLOT_SAMPLES),
-                 ctx_output.extra_seen,
-                 ctx_output.off_grid_seen,
-                 1'b0,
-                 ctx_output.settings.set_number,
-                 2'b00};
-    header[1] = {ctx_output.arrivals.offset_1,
-                 ctx_output.arrivals.offset_2,
-                 ctx_output.arrivals.power_ratio,
-                 14'd0};
-    header[2] = ctx_output.arrivals.gain_1;
-    header[3] = ctx_output.arrivals.gain_2;
-    header[4] = strong_found ? ctx_output.strong_gain : '0;
-    header[5] = strong_found ? ctx_output.strong_change : '0;
-    header[6] = weak_found ? ctx_output.weak_gain : '0;
-  end
+  assign header[0] = {ctx_output.tag,
+                      ctx_output.sample_count,
+                      ctx_output.arrivals.count,
+                      ctx_output.strong_crc_ok,
+                      ctx_output.weak_crc_ok,
+                      ctx_output.sample_count < 10'(SLOT_SAMPLES),
+                      ctx_output.extra_seen,
+                      ctx_output.off_grid_seen,
+                      1'b0,
+                      ctx_output.settings.set_number,
+                      2'b00};
+  assign header[1] = {ctx_output.arrivals.offset_1,
+                      ctx_output.arrivals.offset_2,
+                      ctx_output.arrivals.power_ratio,
+                      14'd0};
+  assign header[2] = ctx_output.arrivals.gain_1;
+  assign header[3] = ctx_output.arrivals.gain_2;
+  assign header[4] = strong_found ? ctx_output.strong_gain : '0;
+  assign header[5] = strong_found ? ctx_output.strong_change : '0;
+  assign header[6] = weak_found ? ctx_output.weak_gain : '0;
 
   // output registers
   logic [31:0] word;

@@ -189,17 +189,15 @@ module scheduler
   logic [NUM_COUNTERS-1:0] event_now;
   logic [NUM_COUNTERS-1:0] event_seen;
 
-  always_comb begin
-    event_now[0] = slot_start;
-    event_now[1] = record_sent;
-    event_now[2] = detected_write && capture_valid && detected.count == 2'd1;
-    event_now[3] = detected_write && capture_valid && detected.count == 2'd2;
-    event_now[4] = strong_crc_write && strong_crc_ok && strong_valid;
-    event_now[5] = weak_crc_write && weak_crc_ok && output_valid;
-    event_now[6] = frame_last && capture_valid && capture_count < 10'(SLOT_SAMPLES);
-    event_now[7] = extra_sample;
-    event_now[8] = off_grid_start;
-  end
+  assign event_now[0] = slot_start;
+  assign event_now[1] = record_sent;
+  assign event_now[2] = detected_write && capture_valid && detected.count == 2'd1;
+  assign event_now[3] = detected_write && capture_valid && detected.count == 2'd2;
+  assign event_now[4] = strong_crc_write && strong_crc_ok && strong_valid;
+  assign event_now[5] = weak_crc_write && weak_crc_ok && output_valid;
+  assign event_now[6] = frame_last && capture_valid && capture_count < 10'(SLOT_SAMPLES);
+  assign event_now[7] = extra_sample;
+  assign event_now[8] = off_grid_start;
 
   // Events are registered before they count, so no unit's output logic runs into a 16-bit
   // incrementer. A read one cycle early misses the event, which no reader can tell.
