@@ -58,5 +58,8 @@ export MAX_ROUTING_LAYER = met4
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.60
+# The placer's own congestion passes took two thirds of placement and still ended
+# over target, so congestion is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
