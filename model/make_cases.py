@@ -94,10 +94,13 @@ def unique_word_writes(header):
             for index, address in enumerate((UW_0, UW_1, UW_2, UW_3))]
 
 
-def settings_with(header=model.DEFAULT_HEADER, llr_scale=6, number=0):
+def settings_with(header=model.DEFAULT_HEADER, llr_scale=6, number=0,
+                  threshold_1=model.DEFAULT_THRESHOLD_1, threshold_2=model.DEFAULT_THRESHOLD_2):
     settings = dict(RESET_SETTINGS)
     settings["unique_word"] = model.unique_word_from_header(header)
     settings["llr_scale"] = llr_scale
+    settings["threshold_1"] = threshold_1
+    settings["threshold_2"] = threshold_2
     settings["number"] = number
     return settings
 
@@ -118,6 +121,28 @@ def no_arrival(result, slot):
 
 def strong_fails(result, slot):
     return result["detection"]["count"] >= 1 and not result["strong_crc"]
+
+
+def false_second_arrival(result, slot):
+    return result["detection"]["count"] == 2 and result["strong_crc"] and not result["weak_crc"]
+
+
+def zero_power_pair(result, slot):
+    """Both arrivals found on zero power, the ratio saturated."""
+    detection = result["detection"]
+    return detection["count"] == 2 and detection["power_1"] == 0 and detection["ratio"] == 255
+
+
+def faint_burst(result, slot):
+    """A faint strong burst decodes, and the weak pass on the residual noise runs on a gain
+    so small that the demapper does not shift its products, so that every bit of them
+    reaches the LLRs. Both parts of the gain are nonzero, so that all four products count,
+    and the CRC fails, so the LLRs are not all zero."""
+    detection = result["detection"]
+    if detection["count"] != 2 or not result["strong_crc"] or result["weak_crc"]:
+        return False
+    gain_i, gain_q = result["weak_gain"]
+    return gain_i != 0 and gain_q != 0 and gain_i ** 2 + gain_q ** 2 < 64
 
 
 def needs_refined_gain(result, slot):
@@ -219,9 +244,11 @@ class Run:
         for index, name in enumerate(names):
             self.read(cycle + spacing * index, COUNTER_ADDRESS[name])
 
-    def program(self, cycle, header=None, llr_scale=None, spacing=64):
+    def program(self, cycle, header=None, llr_scale=None, spacing=64, thresholds=None):
         """Shadow writes, then the commit after them; returns the commit's cycle."""
         writes = unique_word_writes(header) if header is not None else []
+        if thresholds is not None:
+            writes += [(THRESHOLD_1, thresholds[0]), (THRESHOLD_2, thresholds[1])]
         if llr_scale is not None:
             writes.append((LLR_SCALE, llr_scale))
         for address, data in writes:
@@ -464,7 +491,7 @@ def build_collisions():
         ((5, 500), (1, 3), both_decode),
         ((-5, 800), (0, 7), both_decode),
     ]
-    starts = back_to_back(64, len(plans) + 1)
+    starts = back_to_back(64, len(plans) + 2)
     for index, ((strong_offset, amplitude), (weak_offset, decibels), want) in enumerate(plans):
         weak = channel.amplitude_below(amplitude, decibels)
         samples, _ = run.draw([(strong_offset, amplitude, header), (weak_offset, weak, header)],
@@ -474,7 +501,13 @@ def build_collisions():
 
     samples, _ = run.draw([(4, 300, header)], settings, strong_fails, noise=520.0,
                           description="single burst under heavy noise, strong CRC fails")
-    run.put_slot(starts[-1], samples, 0x2F)
+    run.put_slot(starts[-2], samples, 0x2F)
+
+    # Peaks clip at 12 bits and the symbol sums reach the top Booth digits. The unique word's
+    # sidelobes under the payload give a false second arrival.
+    samples, _ = run.draw([(-2, 1750, header)], settings, false_second_arrival,
+                          description="single burst at full scale, false second arrival")
+    run.put_slot(starts[-1], samples, 0x2E)
     return run
 
 
@@ -623,10 +656,11 @@ CUSTOM_HEADER_3 = 0x2BADE749
 
 def build_settings():
     run = Run("settings", 808)
-    starts = back_to_back(64, 9)
+    starts = back_to_back(64, 11)
     set_0 = settings_with()
     set_1 = settings_with(CUSTOM_HEADER_1, 6, 1)
     set_2 = settings_with(CUSTOM_HEADER_1, 4, 2)
+    set_3 = settings_with(CUSTOM_HEADER_1, 9, 3, threshold_1=0x0000, threshold_2=0x0000)
 
     # first commit: new unique word from slot 1
     run.read(starts[0] + 280, ID)
@@ -653,6 +687,29 @@ def build_settings():
     run.write(starts[5] + 500, ID, 0x1234)
     run.read(starts[5] + 540, ID)
 
+    # every shadow bit written against its reset value and read back
+    unique_word_addresses = (UW_0, UW_1, UW_2, UW_3)
+    for index, address in enumerate(unique_word_addresses):
+        run.write(starts[4] + 380 + 80 * index, address, RESET_SHADOW[address] ^ 0xFFFF)
+        run.read(starts[4] + 420 + 80 * index, address)
+    run.write(starts[5] + 580, THRESHOLD_1, RESET_SHADOW[THRESHOLD_1] ^ 0xFFFF)
+    run.read(starts[5] + 620, THRESHOLD_1)
+    run.write(starts[5] + 660, THRESHOLD_2, RESET_SHADOW[THRESHOLD_2] ^ 0xFFFF)
+    run.read(starts[5] + 700, THRESHOLD_2)
+    run.write(starts[6] + 640, LLR_SCALE, RESET_SHADOW[LLR_SCALE] ^ 0xF)
+    run.read(starts[6] + 680, LLR_SCALE)
+
+    # third commit: both thresholds 0 and LLR scale 9 from slot 9. Threshold 1 differs from
+    # its reset value in bit 8 alone, and both slots of the set lose their arrivals if that
+    # bit were set.
+    commit = run.program(starts[8] + 260, header=CUSTOM_HEADER_1, llr_scale=9, spacing=40,
+                         thresholds=(set_3["threshold_1"], set_3["threshold_2"]))
+    run.read(commit, THRESHOLD_1)
+    run.write(starts[8] + 620, COMMIT, 1)
+    assert commit + 40 <= starts[8] + 620
+    for index, address in enumerate((STATUS, THRESHOLD_1, THRESHOLD_2, LLR_SCALE, UW_3)):
+        run.read(starts[9] + 300 + 40 * index, address)
+
     run.counter_reads(starts[6] + 300, ["STRONG_CRC_OK", "SLOTS", "SINGLES", "COLLISIONS"])
     run.counter_reads(starts[7] + 420, ["WEAK_CRC_OK", "RECORDS", "SHORT_SLOTS", "EXTRA_SAMPLES",
                                         "OFF_GRID_STARTS"])
@@ -672,6 +729,15 @@ def build_settings():
     for index, (settings, bursts, want) in enumerate(plans):
         samples, _ = run.draw(bursts, settings, want, description=f"set {settings['number']}")
         run.put_slot(starts[index], samples, 0x90 + index)
+
+    # zero samples: both arrivals on zero power, ratio 255
+    samples, _ = run.draw([], set_3, zero_power_pair, noise=0.0, description="set 3, zero samples")
+    run.put_slot(starts[9], samples, 0x99)
+
+    # a burst 4 sample units strong, under noise of one unit
+    samples, _ = run.draw([(3, 4.0, CUSTOM_HEADER_1)], set_3, faint_burst, noise=1.0,
+                          description="set 3, faint burst and weak pass on the residual noise")
+    run.put_slot(starts[10], samples, 0x9A)
     return run
 
 
