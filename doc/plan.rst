@@ -501,7 +501,8 @@ at which every record was correct.
    * - ``single``
      - single bursts at offsets from -8 to +8
    * - ``collisions``
-     - offsets at the extremes, near-equal power, a weak burst 12 dB down, a failed strong CRC
+     - offsets at the extremes, near-equal power, a weak burst 12 dB down, a failed strong
+       CRC, a full-scale single burst with its false second arrival
    * - ``empty``
      - slots with no burst, an empty frame, a slot with only its start sample
    * - ``short_slots``
@@ -511,7 +512,8 @@ at which every record was correct.
    * - ``off_grid``
      - starts off the grid
    * - ``settings``
-     - commits of a new unique word and LLR scale in traffic, counter reads
+     - three commits in traffic (a new unique word and LLR scale, then zero thresholds with
+       an all-zero slot and a faint burst), read-back of every shadow register, counter reads
    * - ``core_reset``
      - core reset alone in traffic and during an open commit, a start in the first cycle
        after it, later slots on the resent set
