@@ -57,24 +57,3 @@ foreach column [lreverse [macro_columns]] {
 
   set right [expr {$left - $::env(MACRO_CHANNEL_UM)}]
 }
-
-# ECO room at the slot buffers' port-0 controls
-# clk0, csb0 and web0 sit on the west edge 40 to 50 um from the spine. The write
-# enable logic in front of them is held to 80% density, so that the second
-# stepping can add its gating there.
-foreach name {u_slot_buffer_0 u_slot_buffer_1 u_slot_buffer_2 u_slot_buffer_3} {
-  set inst [find_macro $name]
-  set box [$inst getBBox]
-  set x [um [$box xMin]]
-  if {[$inst getOrient] eq "R0"} {
-    set edge [um [$box yMin]]
-    set y1 [expr {$edge - 30}]
-    set y2 [expr {$edge + 70}]
-  } else {
-    set edge [um [$box yMax]]
-    set y1 [expr {$edge - 70}]
-    set y2 [expr {$edge + 30}]
-  }
-  set blockage [odb::dbBlockage_create $block [dbu [expr {$x - 50}]] [dbu $y1] [dbu [expr {$x - $::env(MACRO_HALO_UM)}]] [dbu $y2]]
-  $blockage setMaxDensity 80
-}

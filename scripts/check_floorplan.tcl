@@ -127,6 +127,38 @@ foreach inst $macro_list {
 }
 record macro_keepout $failures
 
+# ECO room: at most 80% of the area in front of each slot buffer's port-0
+# controls (clk0, csb0, web0 on the west edge, 40 to 50 um from the spine) is used
+set failures {}
+foreach name {u_slot_buffer_0 u_slot_buffer_1 u_slot_buffer_2 u_slot_buffer_3} {
+  set macro [find_macro $name]
+  set outline [$macro getBBox]
+  set x2 [expr {[$outline xMin] - $halo}]
+  set x1 [expr {$x2 - [dbu 40]}]
+  if {[$macro getOrient] eq "R0"} {
+    set y1 [expr {[$outline yMin] - [dbu 30]}]
+    set y2 [expr {[$outline yMin] + [dbu 70]}]
+  } else {
+    set y1 [expr {[$outline yMax] - [dbu 70]}]
+    set y2 [expr {[$outline yMax] + [dbu 30]}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], $x2) - max([$box xMin], $x1)}]
+    set dy [expr {min([$box yMax], $y2) - max([$box yMin], $y1)}]
+    if {$dx > 0 && $dy > 0 && ![[$inst getMaster] isBlock]} {
+      set used [expr {$used + double($dx) * $dy}]
+    }
+  }
+  set share [expr {100 * $used / (double($x2 - $x1) * ($y2 - $y1))}]
+  puts [format "ECO room at %s: %.0f%% used" $name $share]
+  if {$share > 80} {
+    lappend failures [format "%s: %.0f%% of the area at its port-0 controls is used" $name $share]
+  }
+}
+record eco_room $failures
+
 # pin sides
 set die [$block getDieArea]
 set sides {
