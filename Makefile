@@ -45,10 +45,13 @@ check-floorplan: place
 
 # CI: synthesis to global placement, whose hook stops on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or a loose supply, then
-# the floorplan targets and signoff's early checks on the placed database
+# the floorplan targets and signoff's early checks on the placed database. Both
+# checks always run, so that one failure does not hide the other.
 ci-flow: place
-	$(OPENROAD) scripts/check_floorplan.tcl
-	signoff run signoff/limonite.toml --early $(RESULTS)/3_3_place_gp.odb --out build/flow_signoff
+	status=0; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	signoff run signoff/limonite.toml --early $(RESULTS)/3_3_place_gp.odb --out build/flow_signoff || status=1; \
+	exit $$status
 
 ci: ci-flow
 	signoff run signoff/limonite.toml --only lock,design,bench
