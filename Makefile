@@ -53,8 +53,12 @@ ci-flow: place
 	signoff run signoff/limonite.toml --early $(RESULTS)/3_3_place_gp.odb --out build/flow_signoff || status=1; \
 	exit $$status
 
-ci: ci-flow
-	signoff run signoff/limonite.toml --only lock,design,bench
+# CI: the function checks on the RTL, then the flow through global placement
+ci:
+	status=0; \
+	signoff run signoff/limonite.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function || status=1; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK) build/views build/flow_signoff
