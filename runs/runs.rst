@@ -1,0 +1,47 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Timing is at the slow corner
+(ss_100C_1v60, max RC estimate) for setup and the fast corner (ff_n40C_1v95) for hold, with
+0.37 ns and 0.05 ns of uncertainty and the 5% derates. Figures that pass through the SRAMs
+rest on their typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - P1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 63,580 cells, 0.425 mm2 of cells
+     - p1_first_synthesis.rst
+   * - P2
+     - global placement, routability-driven
+     - not judged
+     -
+     -
+     - estimate 1.13 (target missed)
+     -
+     - core 5.84 mm2
+     - p2_placement.rst
+   * - P3
+     - global placement, timing-driven
+     - +0.34
+     - 0
+     - +0.08
+     - 0 (trial global route)
+     -
+     - 44.6% placed
+     - p2_placement.rst

@@ -1,0 +1,62 @@
+# Placement picture, one colour a unit, from the boxes that scripts/layout_picture.tcl writes
+# usage: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd out=FILE.png [-rd width=1000]
+import pya
+
+boxes_path = globals().get("boxes")
+out_path = globals().get("out")
+width = int(globals().get("width", "1000"))
+if not boxes_path or not out_path:
+    raise SystemExit("give -rd boxes=FILE -rd out=FILE.png")
+
+colours = {
+    "macro": 0x404040,
+    "u_capture": 0x1f77b4,
+    "u_detector": 0x17becf,
+    "u_slot_ring": 0x9467bd,
+    "u_demapper": 0x2ca02c,
+    "u_viterbi": 0xd62728,
+    "u_acs_array": 0xff7f0e,
+    "u_reestimator": 0xbcbd22,
+    "u_regenerator": 0x8c564b,
+    "u_scheduler": 0xe377c2,
+    "u_result_output": 0x7f7f7f,
+    "u_register_file": 0x000080,
+}
+other = 0xb0b0b0
+
+with open(boxes_path) as stream:
+    lines = stream.read().split("\n")
+die_x, die_y = (float(value) for value in lines[0].split()[1:3])
+scale = width / die_x
+height = int(die_y * scale) + 1
+
+pixels = pya.PixelBuffer(width, height)
+pixels.fill(0xffffffff)
+
+
+def paint(x0, y0, x1, y1, colour):
+    left = max(0, int(x0 * scale))
+    right = min(width - 1, max(left, int(x1 * scale)))
+    top = max(0, height - 1 - int(y1 * scale))
+    bottom = min(height - 1, max(top, height - 1 - int(y0 * scale)))
+    for row in range(top, bottom + 1):
+        for column in range(left, right + 1):
+            pixels.set_pixel(column, row, 0xff000000 | colour)
+
+
+# macros first, cells over them where they overlap halos
+records = [line.split() for line in lines[1:] if line.strip()]
+for unit, *corners in sorted(records, key=lambda record: record[0] != "macro"):
+    x0, y0, x1, y1 = (float(value) for value in corners)
+    paint(x0, y0, x1, y1, colours.get(unit, other))
+
+# die edge
+for column in range(width):
+    pixels.set_pixel(column, 0, 0xff000000)
+    pixels.set_pixel(column, height - 1, 0xff000000)
+for row in range(height):
+    pixels.set_pixel(0, row, 0xff000000)
+    pixels.set_pixel(width - 1, row, 0xff000000)
+
+pixels.write_png(out_path)
+print(f"wrote {out_path} ({width} x {height})")
