@@ -267,7 +267,8 @@ An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` 
 block drops ``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
 
 Accesses to registers of the register file take three ``reg_clk`` cycles from request to
-acknowledge. Accesses that need the core (the commit and the counters) take the crossing
+acknowledge (four for the first access after ``reg_rst_n`` rises, while the port's reset
+synchronizer releases). Accesses that need the core (the commit and the counters) take the crossing
 both ways and are acknowledged only once the core has answered. Writes to read-only
 addresses and reads of write-only ones are acknowledged and do nothing (reads return 0).
 Unmapped addresses behave the same.
@@ -405,6 +406,9 @@ Resets and requests that meet
    * - register-port reset alone
      - shadow and committed registers return to their reset values and set number 0; an
        access in progress ends without acknowledge; the core keeps its set and its traffic
+   * - register-port reset during an open commit
+     - the commit is not acknowledged; the core may or may not latch the set that was being
+       sent, and keeps a whole set either way; the next commit settles it
    * - access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
      - served normally; a core access waits for a transfer still open in the core to close
    * - access in the first cycle after ``rst_n`` rises

@@ -286,7 +286,9 @@ each symbol. Sample ``i`` belongs to symbol ``n = (i - o1) >> 1`` (floor). Where
 - ``vI = (QI*sI - QQ*sQ + 2^16) >>> 17``
 - ``vQ = (QQ*sI + QI*sQ + 2^16) >>> 17``
 
-and elsewhere zero. The residual ``sat12(r[i] - v)`` for each part is written to address
+and elsewhere zero. For an early burst (``o1`` below zero) the accumulator and the encoder
+still step through the symbols that fall before sample 0. The residual ``sat12(r[i] - v)``
+for each part is written to address
 ``i`` for every ``i`` from 0 to 511 (``r[i]`` masked as above). The products by ``s`` are
 additions and subtractions, so the unit has no multiplier. When arrival 1 is not valid, the
 pass still runs on its zero estimate and writes the samples back unchanged.
@@ -348,16 +350,27 @@ asynchronously and released through a two-flop reset synchronizer in each domain
   starts are ignored and register accesses that need the core are not acknowledged.
 - A register-port reset (``reg_rst_n``) alone returns the shadow registers and the committed
   copy to their reset values, with set number 0. The core keeps its latched set and goes on
-  with traffic. The next commit, or a later core reset, sends the reset values.
+  with traffic. The next commit, or a later core reset, sends the reset values. A commit that
+  the reset cuts off may still reach the core, because its payload registers have no reset.
+  The core then holds that set while ``STATUS`` shows number 0, and the next commit settles
+  both.
 
 The crossing is a four-phase request and acknowledge with two-flop synchronizers each way.
 The register side raises the request with the payload held in registers that have no reset
 and load only while no transfer is open. The core answers every request it sees while its
 acknowledge is low, so a request that was open across a core reset is answered after the
 reset rather than waiting for a fall that never comes. After its own reset the register side
-waits for the acknowledge to be low before it opens a transfer. A request answered twice
-(possible when the core is reset between its acknowledge and the request's fall) does no
-harm: a repeated set is the same set and a repeated counter read is dropped.
+waits for the acknowledge to be low before it opens a transfer. A core reset between the
+core's acknowledge and the request's fall can make the core answer one request twice. The
+register side therefore ignores the acknowledge for three ``reg_clk`` cycles after its
+request falls, so that the second answer is never taken for the next request's. This relies
+on ``clk`` being at least twice as fast as ``reg_clk``, which holds in functional mode. A
+repeated set is the same set, and a repeated counter answer is dropped.
+
+A core access (a commit or a counter read) is acknowledged on the register port only if the
+core still holds a set when its transfer closes. Otherwise the register file resends the
+committed set and runs the access again, so a counter read that was open across a core
+reset returns a value counted after the reset. The set number counts commits modulo 16.
 
 Scan and clock gating
 ---------------------
