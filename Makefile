@@ -7,16 +7,19 @@ SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_
 
 FLOW_WORK = build/flow
 RESULTS = $(FLOW_WORK)/results/sky130hd/limonite/base
+KLAYOUT_TECH = build/views/sky130hd.lyt
+# The platform sets KLAYOUT_TECH_FILE after the design's settings, so the
+# copy with the fill layers is named here.
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK)
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) KLAYOUT_TECH_FILE=$(CURDIR)/$(KLAYOUT_TECH)
 OPENROAD = openroad -no_splash -exit -threads 8
 
-.PHONY: views synth floorplan place ci ci-flow check-floorplan clean-flow
+.PHONY: views synth floorplan place cts grt route final signoff ci ci-flow check-floorplan clean-flow
 
 # run-time views of the SRAMs
 VIEW_FILES = $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef build/views/$(macro)_TT_1p8V_25C.lib)
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(KLAYOUT_TECH)
 
 # Antenna gate area on every input pin, so that the router protects the nets
 # that end on the macro.
@@ -30,15 +33,92 @@ build/views/%.lib: $(SRAM_KIT)/lib/%.lib
 	mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The platform's layer map has no entry for metal fill, which then streams to
+# the wrong layers. Fill goes to the kit's fill datatype (28) of each metal.
+$(KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e "s|layer_map('|layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';'|" $< > $@
+
+# stage inputs
+# Each stage has a stamp with the checksums of the hooks and constraints that it
+# reads and the config.mk lines that set it up. The stamp is rewritten only when
+# that content changes, so a stage reruns on a real change and not on a touch.
+STAMPS = $(FLOW_WORK)/stamps
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc constraints/common.sdc
+SYNTH_SETTINGS = VERILOG_FILES|SYNTH_[A-Z_]+|ABC_[A-Z_]+|ADDER_MAP_FILE|SDC_FILE
+SCAN_HOOKS = $(addprefix flow/,$(shell grep -o 'scan_[a-z_]*\.tcl' flow/config.mk))
+FLOORPLAN_INPUTS = flow/layout.tcl flow/floorplan.tcl flow/macro_place.tcl flow/fence.tcl flow/tapcell.tcl \
+  flow/pdn.tcl $(SCAN_HOOKS)
+FLOORPLAN_SETTINGS = [A-Z_]+_UM|TAP_DISTANCE|[A-Z_]*FLOORPLAN[A-Z_]*|[A-Z_]*MACRO_PLACE[A-Z_]*|TAPCELL_TCL|PDN_TCL|[A-Z_]*ROUTING_LAYER
+PLACE_INPUTS = flow/pins.tcl flow/global_place.tcl flow/read_registers.tcl flow/placed_checks.tcl
+PLACE_SETTINGS = PLACE_DENSITY|GPL_[A-Z_]+|[A-Z_]*(IO_PLACEMENT|GLOBAL_PLACE)[A-Z_]*
+DETAIL_PLACE_INPUTS = flow/resize.tcl flow/detail_place.tcl
+DETAIL_PLACE_SETTINGS = [A-Z_]*(RESIZE|DETAIL_PLACE)[A-Z_]*|SLEW_MARGIN|CAP_MARGIN
+CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl
+CTS_SETTINGS = [A-Z_]*CTS[A-Z_]*|[A-Z]+_SLACK_MARGIN
+GRT_INPUTS = flow/route_layers.tcl flow/route_repair.tcl
+GRT_SETTINGS = [A-Z_]*GLOBAL_ROUTE[A-Z_]*|ROUTE_ADJUST_[A-Z0-9]+|MAX_REPAIR_ANTENNAS_ITER_GRT
+ROUTE_INPUTS =
+ROUTE_SETTINGS = [A-Z_]*DETAIL(ED)?_ROUTE[A-Z_]*|MAX_REPAIR_ANTENNAS_ITER_DRT|FILL_CELLS
+FINAL_INPUTS = $(KLAYOUT_TECH)
+FINAL_SETTINGS = USE_FILL|[A-Z_]*FINAL[A-Z_]*|[A-Z_]*DENSITY_FILL[A-Z_]*
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ for file in $($(call stamp_name,$*)_INPUTS); do sha1sum $$file; done; \
+	  grep -E '^export ($($(call stamp_name,$*)_SETTINGS))\b' flow/config.mk || true; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+stamp_name = $(shell echo $(1) | tr a-z A-Z)
+
+.PHONY: FORCE
+FORCE:
+
 # flow stages, each keeping its database in $(RESULTS)
-synth: views
-	$(ORFS) synth
+synth: $(RESULTS)/1_synth.odb
 
-floorplan: synth
-	$(ORFS) floorplan
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(VIEW_FILES)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-place: floorplan
-	$(ORFS) 3_3_place_gp
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# global placement, where CI stops
+place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# slew repair and legal placement, then the clock tree and its timing repair
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail_place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# global routing with its repairs, detailed routing and fill cells
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# metal fill, the final database and report, and the GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(KLAYOUT_TECH)
+	$(ORFS) do-gds
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -58,6 +138,16 @@ ci:
 	status=0; \
 	signoff run signoff/limonite.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
+	exit $$status
+
+# The whole flow, then sign-off and the project's own checks on the routed design.
+# Every check runs, and the target fails when any of them fails.
+signoff: final
+	status=0; \
+	signoff run signoff/limonite.toml -j 8 --out build/signoff/full || status=1; \
+	$(OPENROAD) scripts/clock_report.tcl || status=1; \
+	scripts/four_state_sim.sh || status=1; \
+	scripts/scan_shift_sim.sh || status=1; \
 	exit $$status
 
 clean-flow:

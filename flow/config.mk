@@ -63,3 +63,7 @@ export PLACE_DENSITY = 0.60
 # The placer's own congestion passes took two thirds of placement and still ended
 # over target, so congestion is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# repair and legal placement
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl

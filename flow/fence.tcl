@@ -26,8 +26,8 @@ if {![llength $members]} {
   error "no cell of u_viterbi/u_acs_array found for the fence"
 }
 
-# Clock and repair buffers stay outside the fence, so the array is packed to 55%
-# and the growth of repair inside is allowed for.
+# The array is packed to 55%, and the growth of scan inside is allowed for. The
+# fence holds for global placement only (flow/resize.tcl).
 set fence_area [expr {$area * 1.12 / 0.55}]
 
 # the spine between the survivors, less their halos
@@ -45,7 +45,7 @@ set bottom [expr {$middle - $height / 2}]
 
 set region [odb::dbRegion_create $block acs_fence]
 odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu [expr {$bottom + $height}]]
-$region setRegionType EXCLUSIVE
+$region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region acs_array]
 foreach inst $members {
   $group addInst $inst

@@ -1,0 +1,50 @@
+# Before slew repair of the placed design: the ACS fence is released, and scan_mode gets drivers
+
+source $::env(FLOW_DIR)/layout.tcl
+
+# The fence has done its work once global placement has packed the array. The
+# legalizer keeps every cell that is not a member out of a region, inclusive or
+# not, and repair and tree buffers join no group, so with the fence in place a
+# slew buffer for an ACS net landed up to 130 um from its driver (1.71 ns of
+# slew). Members that join before legalization were tried too, and moved the
+# whole design (64% more wire). The array keeps its global placement from here.
+set block [ord::get_db_block]
+set group [$block findGroup acs_array]
+if {$group ne "NULL"} {
+  set region [$group getRegion]
+  set members [$group getInsts]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "ACS fence released: [llength $members] cells keep their global placement"
+}
+
+# scan_mode is held by case analysis in both modes, so the stock port buffering
+# and slew repair pass it by, and the bare port drove the reset-bypass gates of
+# both synchronizers 1.3 mm away (1.11 ns of slew). A buffer beside each
+# synchronizer and a strong one at the pin carry it.
+set port [$block findBTerm scan_mode]
+foreach synchronizer {u_core_reset u_port_reset} {
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match $synchronizer/* [$inst getName]]} {
+      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+  }
+  if {[llength $loads]} {
+    set count [llength $loads]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+      -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] -buffer_name ${synchronizer}_scan_mode_buffer
+  }
+}
+set pin [$port getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net scan_mode \
+  -location [list [um [$pin xMin]] [expr {[um [$pin yMax]] + 20}]] -buffer_name scan_mode_port_buffer
