@@ -67,3 +67,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # repair and legal placement
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# clock tree
+# The stock repair after the tree runs before the port budgets can follow it, so
+# the hook reads the constraints again and repairs setup and hold itself.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
