@@ -135,10 +135,13 @@ ci-flow: place
 
 # CI: the function checks on the RTL, then the flow through global placement
 ci:
-	status=0; \
-	signoff run signoff/limonite.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function || status=1; \
-	$(MAKE) --no-print-directory ci-flow || status=1; \
-	exit $$status
+	passed=0; failed=0; \
+	if signoff run signoff/limonite.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory ci-flow; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The whole flow, then sign-off and the project's own checks on the routed design.
 # Every check runs, and the target fails when any of them fails.
