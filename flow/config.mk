@@ -76,3 +76,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTE_ADJUST_MET1 = 0.5
+export ROUTE_ADJUST_MET2 = 0.4
+export ROUTE_ADJUST_MET3 = 0.2
+export ROUTE_ADJUST_MET4 = 0.15
+# Antennas are repaired in the hook, with a ratio margin that the stock call lacks.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
