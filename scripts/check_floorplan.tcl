@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   }
   set cells [expr {$cells + [area $master]}]
   set name [$master getName]
-  if {[string match sky130_fd_sc_hd__*df* $name] && ![string match sky130_fd_sc_hd__sdf* $name]} {
+  if {[regexp {^sky130_fd_sc_hd__e?df} $name]} {
     incr plain_flops
   }
 }
@@ -246,42 +246,116 @@ foreach name {VDD VSS} {
 record routing_layers $failures
 
 # scan chains: eight, each from scan_in[i] to scan_out[i] through scan flops
+# Each chain is traced back from scan_out along the SCD pins. The order that
+# flow/scan_stitch.tcl built is beside the database in scan_chains.txt, but the
+# netlist is what counts here.
 
-# The cell behind a net's buffers, or none.
-proc source_master {net} {
+# The port or cell behind a net's buffers and delay cells, or none.
+proc chain_source {net} {
   while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver $iterm
+        set driver [$iterm getInst]
       }
     }
     if {$driver eq ""} {
       return ""
     }
-    set inst [$driver getInst]
-    if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-      return [[$inst getMaster] getName]
+    if {![regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_} [[$driver getMaster] getName]]} {
+      return [list cell $driver]
     }
-    set net [[$inst findITerm A] getNet]
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
 
+# The clock port behind a flop, through the tree and the clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
 set failures {}
 set stitched 0
+set on_chains 0
+set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set driver [source_master [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-  if {$driver eq "" || [string match sky130_fd_sc_hd__conb* $driver]} {
-    lappend failures "scan_out\[$chain\] is tied off: chain $chain is not yet stitched"
-  } else {
-    incr stitched
+  set source [chain_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  set wanted_clock [expr {$chain == 7 ? "reg_clk" : "clk"}]
+  set length 0
+  set clocks {}
+  while {[lindex $source 0] eq "cell" && [regexp {^sky130_fd_sc_hd__se?df} [[[lindex $source 1] getMaster] getName]]
+         && $length <= $scan_flops} {
+    set flop [lindex $source 1]
+    incr length
+    dict incr clocks [clock_port $flop]
+    set source [chain_source [[$flop findITerm SCD] getNet]]
   }
+  incr on_chains $length
+  if {$source ne [list port "scan_in\[$chain\]"]} {
+    set found [expr {[lindex $source 0] eq "cell" ? [[[lindex $source 1] getMaster] getName] : $source}]
+    lappend failures "chain $chain breaks after $length flops back from scan_out\[$chain\], at '$found'"
+    continue
+  }
+  if {!$length} {
+    lappend failures "scan_in\[$chain\] reaches scan_out\[$chain\] through no flop"
+    continue
+  }
+  if {[dict keys $clocks] ne [list $wanted_clock]} {
+    lappend failures "chain $chain is clocked by [dict keys $clocks], not $wanted_clock only"
+    continue
+  }
+  incr stitched
+  lappend lengths $length
+}
+if {$stitched == 8} {
+  set core_lengths [lsort -integer [lrange $lengths 0 6]]
+  if {[lindex $core_lengths end] - [lindex $core_lengths 0] > 1} {
+    lappend failures "clk chains hold [lrange $lengths 0 6] flops, not within one of each other"
+  }
+}
+if {$on_chains != $scan_flops} {
+  lappend failures "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"
 }
 if {$plain_flops} {
   lappend failures "$plain_flops flops are not scan flops"
 }
-puts "scan chains: $stitched of 8 stitched"
+puts "scan chains: $stitched of 8 stitched, lengths $lengths"
 record scan_chains $failures
 
 # report, with the pending list
