@@ -54,9 +54,14 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/fence.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Every flop becomes its scan twin here, ahead of the fence and placement.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MAX_ROUTING_LAYER = met4
 
 # placement
+# The chains are stitched on the placement without pins, so that the pin
+# placer puts each scan_in and scan_out beside its chain's ends.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.60
