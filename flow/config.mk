@@ -91,3 +91,6 @@ export ROUTE_ADJUST_MET3 = 0.2
 export ROUTE_ADJUST_MET4 = 0.15
 # Antennas are repaired in the hook, with a ratio margin that the stock call lacks.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# detailed routing and fill
+export USE_FILL = 1

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 results=build/flow/results/sky130hd/limonite/base
 design="${1:-$results/6_final.v}"
 chains="${2:-$(dirname "$design")/scan_chains.txt}"
-work=build/scan/sim
+work="${SCAN_SIM_WORK:-build/scan/sim}"
 mkdir -p "$work"
 
 fail() {
