@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) KLAYOUT_TECH_FILE=$(CURDIR)/$(KLAYOUT_TECH)
 OPENROAD = openroad -no_splash -exit -threads 8
 
-.PHONY: views synth floorplan place cts grt route final signoff ci ci-flow check-floorplan clean-flow
+.PHONY: views synth floorplan place cts grt route final handoff signoff ci ci-flow check-floorplan clean-flow
 
 # run-time views of the SRAMs
 VIEW_FILES = $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef build/views/$(macro)_TT_1p8V_25C.lib)
@@ -44,7 +44,7 @@ $(KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 # reads and the config.mk lines that set it up. The stamp is rewritten only when
 # that content changes, so a stage reruns on a real change and not on a touch.
 STAMPS = $(FLOW_WORK)/stamps
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc constraints/common.sdc
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc)
 SYNTH_SETTINGS = VERILOG_FILES|SYNTH_[A-Z_]+|ABC_[A-Z_]+|ADDER_MAP_FILE|SDC_FILE
 SCAN_HOOKS = $(addprefix flow/,$(shell grep -o 'scan_[a-z_]*\.tcl' flow/config.mk))
 FLOORPLAN_INPUTS = flow/layout.tcl flow/floorplan.tcl flow/macro_place.tcl flow/fence.tcl flow/tapcell.tcl \
@@ -119,6 +119,15 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(KLAYOUT_TECH)
 	$(ORFS) do-gds
+
+# hand-off views of the routed block: GDS, abstract LEF, Liberty at three corners,
+# netlist, the flow's extracted SPEF and the SDC of each mode
+HANDOFF = build/handoff
+handoff: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	for step in slow typical fast shift; do HANDOFF_STEP=$$step $(OPENROAD) scripts/handoff.tcl || exit 1; done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/limonite.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/limonite.spef
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl

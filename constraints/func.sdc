@@ -5,9 +5,13 @@ create_clock -name clk -period 12.195 [get_ports clk]
 create_clock -name reg_clk -period 40.000 [get_ports reg_clk]
 
 # test controls
-# The reset bypass is off in the application. scan_enable is left free, so the
-# capture edge after shift is timed at the core rate.
+# In the application scan_mode and scan_enable are tied low: the reset bypass is
+# off and every register takes its functional input. The flow reads this file
+# through constraints/flow.sdc, which leaves scan_enable free (see there).
 set_case_analysis 0 [get_ports scan_mode]
+if {!([info exists ::limonite_scan_enable_free] && $::limonite_scan_enable_free)} {
+  set_case_analysis 0 [get_ports scan_enable]
+}
 
 source constraints/common.sdc
 

@@ -7,10 +7,14 @@ group of random-access carriers. This page is for the chip team that places thos
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block under ``build/handoff``: GDS,
-LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF at each corner and
-the SDC of each mode. None of them is kept in the repository, and ``make`` rebuilds them from
-a clean checkout.
+``make handoff`` writes the hand-off views of the routed block under ``build/handoff``: GDS,
+abstract LEF, Liberty timing models at the slow (ss 1.60 V 100 C), typical (tt 1.80 V 25 C) and
+fast (ff 1.95 V -40 C) corners, the final netlist, the SPEF of the flow's extraction with the
+kit's one set of extraction rules, and the SDC of each mode with the port budgets resolved
+against the routed clock tree. Each Liberty model is written in a session with its corner
+alone. The SRAMs have a typical view only, so every model's paths through them are estimates.
+None of the views is kept in the repository, and ``make`` rebuilds them from a clean
+checkout.
 
 Placement and neighbours
 ------------------------

@@ -23,7 +23,8 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # constraints
-export SDC_FILE = $(abspath constraints/func.sdc)
+# The flow reads the functional constraints with scan_enable free.
+export SDC_FILE = $(abspath constraints/flow.sdc)
 export LIMONITE_SDC = $(SDC_FILE)
 
 # synthesis
