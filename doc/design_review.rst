@@ -84,8 +84,8 @@ it. Bench runs are named by their ``+test=`` argument.
      - high
      - The core reports "no settings" as a level from reset until it latches a set, and
        answers every request it sees while its acknowledge is low.
-     - ``core_reset`` (reset during an open commit); register-file unit test with a
-       10 ns reset pulse
+     - ``core_reset`` (a one-cycle rst_n pulse, shorter than a reg_clk period, while a
+       commit is open)
    * - S3
      - The latency figure is the largest of a run, so a latency that varies with the slot's
        content inside one run passes the spread goal.
@@ -106,3 +106,36 @@ it. Bench runs are named by their ``+test=`` argument.
      - The resend is taken from the committed copy, which shadow writes cannot change; a
        register-port reset returns that copy to the reset values.
      - ``core_reset``, ``reg_reset``
+
+Surviving mutants
+-----------------
+
+The mutant run leaves five survivors: two of the 30 general mutants and three of the 20 in
+control logic. Each was applied by hand to a copy of the RTL and run through all ten bench
+runs with probes on every value that one unit hands to the next. None of those values
+changed, although the mutated signals did. We found no legal input sequence that shows any of
+them at a port, so we take them as equivalent. This rests on simulation and on reading the
+logic, not on a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no port can show it
+   * - ``weak_found`` held at 1 in the record header (result output)
+     - The weak gain register is loaded with zero for every slot with fewer than two
+       arrivals, so word 6 reads zero either way.
+   * - bit 7 of the weak-gain correlation's last symbol held at 1 (demapper)
+     - The correlation reads 16 more symbols of the weak slot buffer, which no other unit
+       uses in that frame. The gain register has already taken the sum of the 32 unique-word
+       symbols, and the extra terms never reach the LLR stage.
+   * - survivor memory 1 read at every offset (Viterbi)
+     - The added reads have the write enable low and fall after the weak traceback has taken
+       its last word, so no decision changes.
+   * - load condition of the detector's power-ratio flag inverted
+     - The flag is read only at search step 29. Both powers are constant from step 20 on, so
+       a load at step 28 gives the same bit as one at step 20.
+   * - weak bank window opened 39 cycles early (demapper)
+     - No token is in the pipeline from offset 281 to 319, and the registers that hold state
+       across that gap load only on conditions that are false there.

@@ -755,11 +755,12 @@ def build_core_reset():
     run.write(cycle, COMMIT, 1)
     before = back_to_back(cycle + 400, 5)
 
-    # commit open while rst_n pulses in frame 4 of the traffic
+    # commit open while rst_n pulses in frame 4 of the traffic, for one clk
+    # cycle, which is shorter than a reg_clk period
     run.write(before[4] + 300, LLR_SCALE, 5)
     commit = before[4] + 690
     reset = commit + 6
-    length = 20
+    length = 1
     run.write(commit, COMMIT, 1)
     run.event(reset, CORE_RESET, 0, length)
     run.put_start(reset + length, 0xEE)
