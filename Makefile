@@ -5,7 +5,7 @@ PDK_ROOT ?= /opt/pdk
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-FLOW_WORK = build/flow
+FLOW_WORK ?= build/flow
 RESULTS = $(FLOW_WORK)/results/sky130hd/limonite/base
 KLAYOUT_TECH = build/views/sky130hd.lyt
 # The platform sets KLAYOUT_TECH_FILE after the design's settings, so the
@@ -50,7 +50,7 @@ SCAN_HOOKS = $(addprefix flow/,$(shell grep -o 'scan_[a-z_]*\.tcl' flow/config.m
 FLOORPLAN_INPUTS = flow/layout.tcl flow/floorplan.tcl flow/macro_place.tcl flow/fence.tcl flow/tapcell.tcl \
   flow/pdn.tcl $(SCAN_HOOKS)
 FLOORPLAN_SETTINGS = [A-Z_]+_UM|TAP_DISTANCE|[A-Z_]*FLOORPLAN[A-Z_]*|[A-Z_]*MACRO_PLACE[A-Z_]*|TAPCELL_TCL|PDN_TCL|[A-Z_]*ROUTING_LAYER
-PLACE_INPUTS = flow/pins.tcl flow/global_place.tcl flow/read_registers.tcl flow/placed_checks.tcl
+PLACE_INPUTS = flow/pins.tcl flow/global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/placed_checks.tcl
 PLACE_SETTINGS = PLACE_DENSITY|GPL_[A-Z_]+|[A-Z_]*(IO_PLACEMENT|GLOBAL_PLACE)[A-Z_]*
 DETAIL_PLACE_INPUTS = flow/resize.tcl flow/detail_place.tcl
 DETAIL_PLACE_SETTINGS = [A-Z_]*(RESIZE|DETAIL_PLACE)[A-Z_]*|SLEW_MARGIN|CAP_MARGIN

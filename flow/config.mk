@@ -60,10 +60,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MAX_ROUTING_LAYER = met4
 
 # placement
-# The chains are stitched on the placement without pins, so that the pin
-# placer puts each scan_in and scan_out beside its chain's ends.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# The chains are stitched here on the final global placement, each port beside its chain's end.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.60
 # The placer's own congestion passes took two thirds of placement and still ended

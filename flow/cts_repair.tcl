@@ -32,6 +32,9 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
+# The tree moves clock gates toward their sinks, away from the enable registers,
+# so slew and capacitance are repaired before timing.
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Scan chains stitched by location, after the first global placement
+# Scan chains stitched by location, after global placement and the read-register move
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -65,6 +65,54 @@ proc u_order {flops band from_south} {
     }
   }
   return $order
+}
+
+# A buffer or tie cell whose outputs load nothing is removed, and so in turn is
+# any buffer or tie cell that fed only it.
+proc remove_unloaded {cell} {
+  set master [[$cell getMaster] getName]
+  if {![regexp {__(buf|clkbuf|conb)_} $master]} {
+    error "scan_stitch: [$cell getName] ($master) drives a tied scan pin"
+  }
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return
+      }
+    }
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      lappend inputs $net
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      lappend outputs $net
+    }
+  }
+  odb::dbInst_destroy $cell
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+  foreach net $inputs {
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne ""} {
+      remove_unloaded $driver
+    }
+  }
 }
 
 # scan flops by clock
@@ -242,23 +290,13 @@ foreach order $chains {
     incr position
   }
 
-  # The RTL ties scan_out low, so the tie cell goes and a buffer takes its net.
+  # The RTL ties scan_out low. Its driver goes, with any buffers and tie cell
+  # behind it that then drive nothing, and a buffer from the last Q takes the net.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
       $iterm disconnect
-      if {[string match sky130_fd_sc_hd__conb_* [[$tie getMaster] getName]]} {
-        set used 0
-        foreach other [$tie getITerms] {
-          if {[$other isSignal] && [$other getNet] ne "NULL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $tie
-        }
-      }
+      remove_unloaded [$iterm getInst]
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
@@ -273,14 +311,76 @@ foreach order $chains {
 }
 close $chain_file
 
+# Every SCD pin is on a chain now, so the tie net feeds at most buffers that
+# placement repair put on it. Those go first, then the tie cell.
 if {$tie_net ne "NULL"} {
-  if {[llength [$tie_net getITerms]] > 1} {
-    error "scan_stitch: [expr {[llength [$tie_net getITerms]] - 1}] scan inputs are still tied low"
-  }
+  set loads {}
+  set drivers {}
   foreach iterm [$tie_net getITerms] {
-    odb::dbInst_destroy [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    } else {
+      lappend loads [[$iterm getInst] getName]
+    }
   }
-  odb::dbNet_destroy $tie_net
+  foreach name [concat $loads $drivers] {
+    set cell [$block findInst $name]
+    if {$cell ne "NULL"} {
+      remove_unloaded $cell
+    }
+  }
+  set tie_net [$block findNet scan_tie_low]
+  if {$tie_net ne "NULL"} {
+    error "scan_stitch: [llength [$tie_net getITerms]] pins are still on the scan tie net"
+  }
+}
+
+# Each chain's ports go on its edge right beside its two ends, since in the
+# functional mode their 10 ns budgets leave under 2 ns for the wire at 82 MHz.
+set die [$block getDieArea]
+set ::pin_pitch [dbu 2]
+set ::taken_x {bottom {} top {}}
+foreach port [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$port getName]]} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    set box [$pin getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] == [$die yMin]} {
+      dict lappend ::taken_x bottom $centre_x
+    } elseif {[$box yMax] == [$die yMax]} {
+      dict lappend ::taken_x top $centre_x
+    }
+  }
+}
+
+proc free_x {edge x} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach used [dict get $::taken_x $edge] {
+      if {abs($used - $x) < $::pin_pitch} {
+        set x [expr {$used + $::pin_pitch}]
+        set moved 1
+      }
+    }
+  }
+  dict lappend ::taken_x $edge $x
+  return $x
+}
+
+set chain 0
+foreach order $chains {
+  set edge [expr {$chain == 7 ? "top" : "bottom"}]
+  set y [expr {$chain == 7 ? [$die yMax] : [$die yMin]}]
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] inst [list [lindex $order 0] [lindex $order end]] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set size [list [um [$box dx]] [um [$box dy]]]
+    set x [free_x $edge [lindex [centre $inst] 0]]
+    place_pin -pin_name $name -layer met2 -location [list [um $x] [um $y]] -pin_size $size -force_to_die_boundary
+  }
+  incr chain
 }
 
 # supplies of the new buffers
