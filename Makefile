@@ -59,6 +59,9 @@ CTS_SETTINGS = [A-Z_]*CTS[A-Z_]*|[A-Z]+_SLACK_MARGIN
 GRT_INPUTS = flow/route_layers.tcl flow/route_repair.tcl
 GRT_SETTINGS = [A-Z_]*GLOBAL_ROUTE[A-Z_]*|ROUTE_ADJUST_[A-Z0-9]+|MAX_REPAIR_ANTENNAS_ITER_GRT
 ROUTE_INPUTS =
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl
+ECO_SETTINGS = ECO_[A-Z_]+|HOLD_SLACK_MARGIN
+ECO_SPEF = 5_4_eco.spef
 ROUTE_SETTINGS = [A-Z_]*DETAIL(ED)?_ROUTE[A-Z_]*|MAX_REPAIR_ANTENNAS_ITER_DRT|FILL_CELLS
 FINAL_INPUTS = $(KLAYOUT_TECH)
 FINAL_SETTINGS = USE_FILL|[A-Z_]*FINAL[A-Z_]*|[A-Z_]*DENSITY_FILL[A-Z_]*
@@ -106,10 +109,19 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed design: extraction in a session of its own, then the repairs
+# and routing of the changed nets, written as the stage's database
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	rm -f $@ $(RESULTS)/$(ECO_SPEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	$(ORFS) do-5_route.sdc
 
 # metal fill, the final database and report, and the GDS
 final: $(RESULTS)/6_final.gds

@@ -45,3 +45,21 @@ rest on their typical-only Liberty and are estimates.
      -
      - 44.6% placed
      - p2_placement.rst
+   * - P4
+     - global route, chains not stitched
+     - -1.76 (clock-gate test enables, a check no mode makes)
+     -
+     - +0.10
+     - 0
+     -
+     - 45.3% used
+     - p4_clock_tree_and_global_route.rst
+   * - P5
+     - GDS and full sign-off
+     - sign-off +0.003 (``scan_out[4]``)
+     - 0
+     - sign-off -0.44 (``scan_in`` into SCD)
+     - 0
+     - 0 (router), drc PASS
+     - 5.41e5 um2 of cells, 127 mW
+     - p5_first_full_pass.rst

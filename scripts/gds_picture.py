@@ -1,4 +1,4 @@
-# Picture of the routed GDS: macros, and the drawing layers of met1 to met5
+# Picture of the routed GDS: met3 and met4 signal routing, met5 power straps and cell outlines
 # usage: klayout -zz -r scripts/gds_picture.py -rd gds=FILE.gds -rd out=FILE.png [-rd width=1200]
 import pya
 
@@ -8,13 +8,13 @@ width = int(globals().get("width", "1200"))
 if not gds_path or not out_path:
     raise SystemExit("give -rd gds=FILE -rd out=FILE.png")
 
-# sky130 drawing layers, lowest first, with the colour each is drawn in
+# sky130 layers drawn, lowest first, with colour and fill. met1 and met2 are left
+# out: their rails and short hops hide everything above them at this scale.
 layers = [
-    ("met1", 68, 20, 0x3060ff),
-    ("met2", 69, 20, 0xff40c0),
-    ("met3", 70, 20, 0x30c0ff),
-    ("met4", 71, 20, 0x40d040),
-    ("met5", 72, 20, 0xffc020),
+    ("prBoundary", 235, 4, 0x808080, False),
+    ("met3", 70, 20, 0xd02090, True),
+    ("met4", 71, 20, 0x20a040, True),
+    ("met5", 72, 20, 0xffa000, False),
 ]
 
 view = pya.LayoutView()
@@ -28,7 +28,7 @@ if top is None:
     raise SystemExit(f"{gds_path}: no single top cell")
 view.max_hier()
 view.clear_layers()
-for name, layer, datatype, colour in layers:
+for name, layer, datatype, colour, filled in layers:
     info = pya.LayerInfo(layer, datatype)
     if layout.find_layer(info) is None:
         raise SystemExit(f"{gds_path}: layer {name} ({layer}/{datatype}) is missing")
@@ -37,7 +37,7 @@ for name, layer, datatype, colour in layers:
     properties.name = name
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0
+    properties.dither_pattern = 0 if filled else 1
     properties.transparent = True
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
