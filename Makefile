@@ -169,6 +169,7 @@ ci:
 signoff: final
 	status=0; \
 	signoff run signoff/limonite.toml -j 8 --out build/signoff/full || status=1; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/clock_report.tcl || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	scripts/scan_shift_sim.sh || status=1; \

@@ -381,6 +381,17 @@ with ``scan_in[7]`` and ``scan_out[7]`` on the north edge, so no chain changes c
 ends on a synchronizer's first stage. Until the chains are stitched the RTL drives
 ``scan_out`` low.
 
+The flow replaces every flop by its scan twin before placement and stitches the chains on
+the final global placement, after the SRAM read registers have moved to their pins. The
+``clk`` flops are cut into seven strips of equal count from west to east. Each chain runs
+north through the west half of its strip and back south through the east half, so both of
+its ends lie near the south edge, and its two ports are placed on the edge beside them. In
+the functional mode a scan port keeps the 10 ns budget of every other port, which leaves
+under 2 ns at 82 MHz for the wire between the port and the chain's end. Each synchronizer's
+second stage follows its first stage in the same chain. ``flow/scan_stitch.tcl`` writes
+the order to ``scan_chains.txt`` beside the database, where the floorplan check and the scan
+shift simulation read it.
+
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, test enable from
 ``scan_enable``) stop the register banks of units that idle for part of each frame: the
 demapper, the re-estimator and the regenerator.

@@ -135,23 +135,27 @@ repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verb
 
 # Hold repair leaves the chains whose first flop is an SRAM read register, whose
 # leaf is up to 0.8 ns later than the mean arrival that the port budget counts
-# from. Setup has over a nanosecond there, so a delay cell goes after the port.
+# from. Where setup has 0.7 ns to spare, a delay cell goes after the port.
 foreach port [$block getBTerms] {
   if {![regexp {^scan_in\[([0-7])\]$} [$port getName] -> chain]} {
     continue
   }
-  set buffer [$block findInst scan_in_buffer_$chain]
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set pin [get_pins [$iterm getName]]
-    set slack [get_property $pin slack_min]
-    if {$slack < $::env(HOLD_SLACK_MARGIN)} {
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
-        -location [list [um $x] [um $y]] -buffer_name scan_in_delay_$chain
-      puts [format "eco: delay cell on scan_in\[%d\] before [$iterm getName], hold slack %.3f ns" $chain $slack]
+    lassign [$iterm getAvgXY] found x y
+    for {set cells 0} {$cells < 3} {incr cells} {
+      set slack [get_property $pin slack_min]
+      set setup_slack [get_property $pin slack_max]
+      if {$slack >= 0 || $setup_slack < 0.7} {
+        break
+      }
+      insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 \
+        -location [list [um $x] [um $y]] -buffer_name scan_in_delay_${chain}_$cells
+      puts [format "eco: delay cell on scan_in\[%d\] before [$iterm getName], hold slack %.3f ns, setup slack %.3f ns" $chain $slack $setup_slack]
     }
   }
 }
@@ -180,10 +184,38 @@ dict for {name place} [cell_places] {
     lappend changed_cells $name
   }
 }
+foreach name $changed_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend changed_cells [[$iterm getInst] getName]
+  }
+}
+set changed_cells [lsort -unique $changed_cells]
 set unrouted [unroute $changed_nets]
 incr unrouted [unroute [neighbour_nets $changed_cells [dbu $::env(ECO_NEIGHBOUR_DISTANCE)]]]
-puts "eco: [llength $changed_nets] nets changed, [llength $changed_cells] cells new or moved, $unrouted nets to route again"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+puts "eco: [llength $changed_nets] nets changed, [llength $changed_cells] cells on them, $unrouted nets to route again"
+
+# The router names a pin that it cannot reach only in its message, so after a
+# DRT-1231 the log gives the cell, whose neighbours lose their wires in turn.
+set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
+set log_file [file join $::env(LOG_DIR) $log_stem.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set blocked {}
+  set stream [open $log_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> cell]} {
+      lappend blocked $cell
+    }
+  }
+  close $stream
+  if {$attempt > 4 || ![llength $blocked]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set count [unroute [neighbour_nets [lsort -unique $blocked] [dbu [expr {5 * $attempt}]]]]
+  puts "eco: [llength $blocked] cells without pin access, $count more nets to route again"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # fill and supplies

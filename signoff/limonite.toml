@@ -11,10 +11,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the flow's results; -D results=... names another build of them
+[vars]
+results = "build/flow/results/sky130hd/limonite/base"
+
 [files]
-synth = "build/flow/results/sky130hd/limonite/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/limonite/base/6_final.odb"
-gds = "build/flow/results/sky130hd/limonite/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # SRAMs, with the antenna gate area that the flow's LEF copies add to each input
 [[macro]]
