@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) KLAYOUT_TECH_FILE=$(CURDIR)/$(KLAYOUT_TECH)
 OPENROAD = openroad -no_splash -exit -threads 8
 
-.PHONY: views synth floorplan place cts grt route final handoff signoff ci ci-flow check-floorplan clean-flow
+.PHONY: views synth floorplan place cts grt route eco final handoff signoff ci ci-flow check-floorplan clean-flow
 
 # run-time views of the SRAMs
 VIEW_FILES = $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef build/views/$(macro)_TT_1p8V_25C.lib)
@@ -62,6 +62,7 @@ ROUTE_INPUTS =
 ECO_INPUTS = flow/extract.tcl flow/eco.tcl
 ECO_SETTINGS = ECO_[A-Z_]+|HOLD_SLACK_MARGIN
 ECO_SPEF = 5_4_eco.spef
+ECO_OUTPUT = 5_4_eco.odb
 ROUTE_SETTINGS = [A-Z_]*DETAIL(ED)?_ROUTE[A-Z_]*|MAX_REPAIR_ANTENNAS_ITER_DRT|FILL_CELLS
 FINAL_INPUTS = $(KLAYOUT_TECH)
 FINAL_SETTINGS = USE_FILL|[A-Z_]*FINAL[A-Z_]*|[A-Z_]*DENSITY_FILL[A-Z_]*
@@ -109,19 +110,22 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell
-
-# ECO on the routed design: extraction in a session of its own, then the repairs
-# and routing of the changed nets, written as the stage's database
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO trial on the routed design: extraction in a session of its own, then the
+# repairs and routing of the changed nets, written beside the route's database.
+# Its run P7 did not yet improve on the routed design, so the final stage does not
+# take it.
+eco: $(RESULTS)/$(ECO_OUTPUT)
+
+$(RESULTS)/$(ECO_OUTPUT): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	rm -f $@ $(RESULTS)/$(ECO_SPEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
-	$(ORFS) do-5_route.sdc
 
 # metal fill, the final database and report, and the GDS
 final: $(RESULTS)/6_final.gds

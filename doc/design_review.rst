@@ -62,14 +62,19 @@ it. Bench runs are named by their ``+test=`` argument.
      - medium
      - Port-1 address registers at the macro's spine-side corner; no blockage over the
        west-edge port-0 pins.
-     - First placement and global route: congestion map and SRAM pin slew (runs/)
+     - Run P6 (runs/): global route with no overflow (met1 21.8% used) and detailed
+       route with no DRC marker, so the channel mouths route. SRAM pin slew is still open:
+       sign-off on P6 found data pins of the survivor memories up to 1.075 ns against
+       0.75 ns, which the ECO stage repairs (signoff/pending).
    * - R8
      - The register-clock chain's scan ports timed against clk on the south edge cross
        domains in shift mode.
      - medium
      - Chain 7 holds the reg_clk flops, with its ports on the north edge timed against
        reg_clk.
-     - Sign-off in shift mode and the scan shift simulation of chain 7
+     - Run P6: sign-off in shift mode meets setup on every port and finds no chain 7
+       path among its hold misses, and the scan shift simulation of the final netlist
+       passes all eight chains, chain 7 with 374 flops.
    * - S1
      - The weak burst is demapped with the detector's gain, measured under the strong burst.
        At 12 dB the strong burst's unique-word sidelobe is about three quarters of the weak

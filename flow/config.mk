@@ -94,13 +94,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # detailed routing and fill
 export USE_FILL = 1
 
-# ECO on the routed design
+# ECO trial on the routed design (make eco)
 # Slew and capacitance are repaired again against extracted wires, with margins
 # that leave room for the difference between this extraction and sign-off's.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 # Cells within this many microns of a new or moved one have their nets routed again as well.
 export ECO_NEIGHBOUR_DISTANCE = 3
-export ECO_INPUT = 5_3_fillcell.odb
+export ECO_INPUT = 5_route.odb
 export ECO_SPEF = 5_4_eco.spef
-export ECO_OUTPUT = 5_route.odb
+export ECO_OUTPUT = 5_4_eco.odb

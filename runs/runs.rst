@@ -63,3 +63,21 @@ rest on their typical-only Liberty and are estimates.
      - 0 (router), drc PASS
      - 5.41e5 um2 of cells, 127 mW
      - p5_first_full_pass.rst
+   * - P6
+     - GDS and full sign-off, chains stitched on the final placement
+     - sign-off +0.239
+     - 0
+     - sign-off -0.553 (3 ``scan_in`` endpoints)
+     - 0
+     - 0 (router), drc PASS
+     - 46.2% of the core used
+     - p6_second_pass.rst
+   * - P7
+     - ECO trial on P6, sign-off without drc
+     - sign-off -0.340
+     - -0.59
+     - sign-off -0.053
+     - 0
+     - 0 (router)
+     - 14 antenna nets
+     - p7_eco_trial.rst
