@@ -48,3 +48,16 @@ most behind the antenna diodes, worst 1.075 ns on an SRAM data pin), port buffer
 ``scan_in`` ports), antennas (2 nets into SRAM data pins) and clock slew (one pin at 169 ps
 at tt). Port-register skew, which failed in P5, passes. The ECO stage (P7) answers the first
 four.
+
+The run's failing checks and verdict (25 checks passed, DRC and LVS among them):
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 367 s
+   FAIL  electrical   16 of 19 items passed, 405 s
+   FAIL  slack        39 of 45 items passed, 407 s
+   FAIL  clocks       14 of 16 items passed, 676 s
+   SIGNOFF FAIL limonite (not signed off): 25 passed; failed: antenna, slack, clocks,
+     electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The record check failed because no run with ``--record`` had written ``runs/signoff.csv``.
