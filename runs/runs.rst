@@ -81,3 +81,7 @@ rest on their typical-only Liberty and are estimates.
      - 0 (router)
      - 14 antenna nets
      - p7_eco_trial.rst
+
+``signoff.csv`` holds the main figures of the P6 database, written by ``signoff run
+signoff/limonite.toml --record`` with every check but drc, lvs and mutants. Sign-off's
+record check holds later runs to it.
