@@ -87,3 +87,8 @@ max = 4600
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline frozen at RTL freeze: about 3,076 x 1,934 um, 1.6:1 at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5950000
