@@ -52,12 +52,12 @@ FLOORPLAN_INPUTS = flow/layout.tcl flow/floorplan.tcl flow/macro_place.tcl flow/
 FLOORPLAN_SETTINGS = [A-Z_]+_UM|TAP_DISTANCE|[A-Z_]*FLOORPLAN[A-Z_]*|[A-Z_]*MACRO_PLACE[A-Z_]*|TAPCELL_TCL|PDN_TCL|[A-Z_]*ROUTING_LAYER
 PLACE_INPUTS = flow/pins.tcl flow/global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/placed_checks.tcl
 PLACE_SETTINGS = PLACE_DENSITY|GPL_[A-Z_]+|[A-Z_]*(IO_PLACEMENT|GLOBAL_PLACE)[A-Z_]*
-DETAIL_PLACE_INPUTS = flow/resize.tcl flow/detail_place.tcl
+DETAIL_PLACE_INPUTS = flow/resize.tcl flow/detail_place.tcl flow/macro_pins.tcl
 DETAIL_PLACE_SETTINGS = [A-Z_]*(RESIZE|DETAIL_PLACE)[A-Z_]*|SLEW_MARGIN|CAP_MARGIN
-CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl
+CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl flow/macro_pins.tcl
 CTS_SETTINGS = [A-Z_]*CTS[A-Z_]*|[A-Z]+_SLACK_MARGIN
 GRT_INPUTS = flow/route_layers.tcl flow/route_repair.tcl
-GRT_SETTINGS = [A-Z_]*GLOBAL_ROUTE[A-Z_]*|ROUTE_ADJUST_[A-Z0-9]+|MAX_REPAIR_ANTENNAS_ITER_GRT
+GRT_SETTINGS = GRT_[A-Z_]+|[A-Z_]*GLOBAL_ROUTE[A-Z_]*|ROUTE_ADJUST_[A-Z0-9]+|MAX_REPAIR_ANTENNAS_ITER_GRT
 ROUTE_INPUTS =
 ECO_INPUTS = flow/extract.tcl flow/eco.tcl
 ECO_SETTINGS = ECO_[A-Z_]+|HOLD_SLACK_MARGIN
@@ -112,20 +112,64 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# ECO trial on the routed design: extraction in a session of its own, then the
-# repairs and routing of the changed nets, written beside the route's database.
-# Its run P7 did not yet improve on the routed design, so the final stage does not
-# take it.
+# closure ECO on the routed design: extraction in a session of its own, then the
+# repairs that extracted wires still ask for, and routing of the changed nets.
+# Its result is the routed design that the final stage takes.
 eco: $(RESULTS)/$(ECO_OUTPUT)
 
-$(RESULTS)/$(ECO_OUTPUT): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+$(RESULTS)/$(ECO_OUTPUT): $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	rm -f $@ $(RESULTS)/$(ECO_SPEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/$(ECO_OUTPUT)
+	cp $< $@
+	$(ORFS) do-5_route.sdc
+
+# second stepping sources: the base revision with the patches of eco/ applied, its
+# cases from its own model, and its design.json, in build/eco/source. The copy is
+# built afresh every time, and only files whose content changed get new dates.
+.PHONY: eco-source
+eco-source:
+	scripts/eco_source.sh
+
+# second stepping: the patched RTL synthesized alone, the netlist that equivalence
+# compares the ECO database with, then the ECO script on the routed base and the
+# final stage in a build folder of its own
+ECO_SYNTH = build/eco/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH)/results/sky130hd/limonite/base/1_2_yosys.v
+ECO_WORK = build/eco/flow
+ECO_RESULTS = $(ECO_WORK)/results/sky130hd/limonite/base
+ECO_SOURCE = $(CURDIR)/build/eco/source
+SECOND_STEPPING_INPUTS = eco/second_stepping.tcl
+SECOND_STEPPING_SETTINGS = ECO_[A-Z_]+
+
+.PHONY: second-stepping
+second-stepping: eco-source
+	$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_SYNTH_NETLIST): $(wildcard build/eco/source/rtl/*.sv) $(VIEW_FILES)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_SYNTH) \
+	  VERILOG_FILES="$(ECO_SOURCE)/rtl/limonite_pkg.sv $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -v limonite_pkg)" \
+	  do-yosys-canonicalize do-yosys
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/second_stepping.sha
+	mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) ECO_BASE_ODB=5_route_base.odb ECO_BASE_SDC=5_route_base.sdc \
+	  run RUN_SCRIPT=$(CURDIR)/eco/second_stepping.tcl RUN_LOG_NAME_STEM=5_5_second_stepping
+	test -f $@
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(KLAYOUT_TECH)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # metal fill, the final database and report, and the GDS
 final: $(RESULTS)/6_final.gds
@@ -168,15 +212,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole flow, then sign-off and the project's own checks on the routed design.
-# Every check runs, and the target fails when any of them fails.
-signoff: final
+# Both revisions, then sign-off and the project's own checks on each routed design.
+# The two sign-off runs go side by side. Every check runs, and the target fails
+# when any of them fails.
+signoff: final second-stepping
 	status=0; \
-	signoff run signoff/limonite.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/limonite.toml -j 7 --out build/signoff/full > build/signoff_full.log 2>&1 & base=$$!; \
+	signoff run signoff/limonite_eco.toml -j 7 --out build/signoff/eco > build/signoff_eco.log 2>&1 & eco=$$!; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/clock_report.tcl || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	scripts/scan_shift_sim.sh || status=1; \
+	CLOCK_REPORT_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	DESIGN_JSON=build/eco/source/design.json FOUR_STATE_WORK=build/four_state_eco scripts/four_state_sim.sh || status=1; \
+	SCAN_SIM_WORK=build/scan/sim_eco scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/signoff_full.log build/signoff_eco.log; \
 	exit $$status
 
 clean-flow:

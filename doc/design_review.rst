@@ -31,9 +31,14 @@ it. Bench runs are named by their ``+test=`` argument.
      - One register for the strong CRC result is overwritten by the next slot's CRC while
        the subtraction of the slot before still writes.
      - high
-     - The ECO catches the CRC in a pending flop and copies it into the subtractor's enable
-       flop at the frame boundary where the subtract role starts.
-     - ECO bench runs with alternating CRC failure and success (ECO revision)
+     - The gate reads the subtract stage's copy of the CRC result, which loads only at the
+       frame boundary where the subtract role starts. The decoder's register and the strong
+       stage's copy take the next slot's result at offsets 804 and 805, while the writes run
+       to 837, and never reach the gate. Both copies exist in the base context, so the ECO
+       adds no flop.
+     - ``eco_crc_alternate`` (ECO revision: 11 collided slots back to back whose strong CRC
+       fails and passes on alternate slots, so a subtraction meets the next slot's opposite
+       result 10 times); passes on the ECO revision and fails on the base RTL
    * - R4
      - Multi-word settings written across a frame boundary give slots a half-new unique
        word; an LLR scale change splits one slot's passes.

@@ -214,7 +214,8 @@ Between records ``res_valid`` is low and ``res_data`` is zero.
      - an off-grid start fell in the slot's frame
    * - 0
      - 6
-     - reserved, 0
+     - subtraction skipped: the strong CRC failed, and the weak pass ran on the original
+       samples (second stepping only, 0 in the base revision)
    * - 0
      - 5:2
      - settings set number
@@ -257,6 +258,53 @@ Between records ``res_valid`` is low and ``res_data`` is zero.
 
 Fields of an arrival that was not found are zero, and so are its decoded words and CRC bit.
 The formulas behind each field are in the specification.
+
+Revisions
+---------
+
+The block is delivered in two revisions, the base revision and the second stepping. They
+differ only in whether the strong burst is subtracted when its CRC failed. In the base
+revision the residual is always written back and word 0 bit 6 is 0 in every record, as a
+reserved bit. In the second stepping the subtraction runs only for a slot whose strong CRC
+passed, and bit 6 is the complement of bit 11 in every record. It is 1 when the strong CRC
+failed and the subtraction was skipped, and 0 when the residual was written. A slot with no
+arrival has bit 11 at 0 and so bit 6 at 1.
+
+A record with bit 11 at 1 is the same word for word in both revisions. A record with bit 11
+at 0 differs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record of a slot whose strong CRC failed
+     - base revision
+     - second stepping
+   * - word 0 bit 6
+     - 0
+     - 1
+   * - word 6, with two arrivals
+     - weak gain measured on the residual left by subtracting the burst regenerated from the
+       failed decode
+     - weak gain measured on the original samples, with the strong burst still in them
+   * - words 15 to 22 and word 0 bit 10, with two arrivals
+     - weak burst decoded from that residual
+     - weak burst decoded from the original samples
+   * - words 6 and 15 to 22 and word 0 bit 10, with fewer than two arrivals
+     - zero
+     - zero
+
+The other words of the record, and the other bits of word 0, are the same in both revisions.
+For example, a collision whose strong burst fails its CRC under noise gives word 0 bits 11 and
+6 as 0 and 1 in the second stepping. Its words 15 to 22 are the weak burst decoded with the
+strong burst still present, and bit 10 shows whether that decode passed its CRC.
+
+Everything else seen at the ports is the same in both revisions: the record's 23 words at
+4,496 to 4,518 cycles after the start sample, one slot every 1,024 cycles, the register map,
+the reset values and the counting rules. No counter counts skipped subtractions. Note that
+``WEAK_CRC_OK`` can still read lower in the second stepping for the same traffic, because a
+weak burst decoded from the original samples fails its CRC more often (the ``eco_failed_strong``
+run reads 2 where the base revision would read 4). A record with bit 6 at 1 comes only from the
+second stepping.
 
 Register port
 -------------

@@ -291,7 +291,8 @@ still step through the symbols that fall before sample 0. The residual ``sat12(r
 for each part is written to address
 ``i`` for every ``i`` from 0 to 511 (``r[i]`` masked as above). The products by ``s`` are
 additions and subtractions, so the unit has no multiplier. When arrival 1 is not valid, the
-pass still runs on its zero estimate and writes the samples back unchanged.
+pass still runs on its zero estimate and writes the samples back unchanged. The second
+stepping writes nothing back for a slot whose strong CRC failed (see Second stepping).
 
 Result output
 -------------
@@ -388,13 +389,64 @@ north through the west half of its strip and back south through the east half, s
 its ends lie near the south edge, and its two ports are placed on the edge beside them. In
 the functional mode a scan port keeps the 10 ns budget of every other port, which leaves
 under 2 ns at 82 MHz for the wire between the port and the chain's end. Each synchronizer's
-second stage follows its first stage in the same chain. ``flow/scan_stitch.tcl`` writes
+second stage follows its first stage in the same chain. Neither end of a chain is a flop on an
+SRAM pin's net or within 150 um of an SRAM clock pin, because those flops share the macros'
+part of the tree, and the nearest other flop along the chain takes the end instead. Each
+``scan_in`` port drives its chain through a buffer beside the pin, so that hold repair has a
+net to delay. ``flow/scan_stitch.tcl`` writes
 the order to ``scan_chains.txt`` beside the database, where the floorplan check and the scan
 shift simulation read it.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, test enable from
 ``scan_enable``) stop the register banks of units that idle for part of each frame: the
 demapper, the re-estimator and the regenerator.
+
+Clock trees
+-----------
+
+Each clock has one tree from a ``clkbuf_16`` beside its pin. On ``clk`` the tree builder
+clusters the ungated flops into leaves of up to 15 sinks under an H-tree that spans the
+core, and gives each of the four clock gates its own H-tree below the gate, balanced
+against the ungated leaves. The SRAM clock pins are taken off the tree while it is built.
+Each then gets a leaf of its own, a copy of the leaf driver of the nearest register on its
+port, fed from that leaf's parent net and placed beside the pin. The macro is then clocked
+with its own registers, and no register leaf carries the long wire to a macro pin.
+
+The core is 3.06 mm wide, so a leaf in a far corner is about 2.5 mm of tree from the pin,
+and the insertion delay follows from that distance rather than from the load. We aim at the
+figures below, measured on every register clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - aim at ss
+     - aim at ff
+     - reason
+   * - ``clk`` insertion delay
+     - about 4.0 ns
+     - about 1.6 ns
+     - 2.5 mm of buffered tree; the port budgets count from the mean arrival, so the delay
+       itself costs no slack
+   * - ``clk`` spread of arrivals
+     - under 0.9 ns
+     - under 0.4 ns
+     - below 8% of the period; paths between neighbouring leaves share most of the tree, and
+       hold repair covers the rest
+   * - ``reg_clk`` spread of arrivals
+     - under 0.3 ns
+     - under 0.15 ns
+     - one small tree in the north band
+   * - SRAM clock pin against the registers' mean
+     - within 0.5 ns
+     - within 0.5 ns
+     - the allowance that sign-off gives registers at ports beside macros
+   * - chain ends against the mean
+     - within 0.5 ns
+     - within 0.5 ns
+     - the scan ports' budgets count from the mean arrival
+
+``scripts/clock_report.tcl`` reports each figure on the routed design.
 
 Memories
 --------
@@ -487,6 +539,14 @@ The add-compare-select array sits in a placement region in the spine of column C
 two survivor memories, so each decision bus runs about 300 um to its memory. The register
 file sits in the north band under the ``reg_*`` pins and the scan pins are on the south edge.
 
+The planned count of about 38,000 cells is corrected to about 64,000. The first synthesis
+(run P1) gave 63,580 cells with the eight macros, 1.7 times the plan, while the cell area of
+0.425 mm2 came out as planned. The delay-oriented mapping that the ACS recursion needs at
+82 MHz builds the logic from many small cells (2,633 ``xor2_1`` alone), so the count grew and
+the area did not. ``NUM_ACS`` stays at 32, because 16 units would double the slot period
+beyond the throughput target, and no unit was cut or padded. Every size and margin below
+follows the cell area, not the count.
+
 The core is sized from the synthesized cell area. The macros take 2.10 mm2. Scan, the clock
 tree and repair add about a quarter to the synthesized area, and the target is 46%
 utilization ((standard cells, taps and macros) over the core area) on the routed design, at
@@ -544,3 +604,155 @@ at which every record was correct.
    * - ``reg_reset``
      - register-port reset alone in traffic and during an open commit, an access in the
        first cycle after it
+
+Second stepping
+---------------
+
+The second stepping is a functional ECO, and both revisions are delivered. It changes one
+rule. The subtractor writes the residual back only when the strong burst's CRC passed. A
+failed strong decode would regenerate a wrong burst, and subtracting it adds interference to
+the weak burst rather than removing the strong one. When the strong CRC fails, slot buffer
+``k mod 4`` therefore keeps the captured samples, and in frame k+3 the weak gain measurement
+and the weak demap (offsets 320 to about 640, both ports) read the original samples with the
+strong burst still in them. The record marks such a slot with the skip flag, word 0 bit 6,
+described in the interface specification.
+
+The rule applies to every valid slot. A slot with no arrival has a strong CRC result of 0 and
+is skipped as well. Only a slot with two arrivals has a weak pass, so for any other slot the
+skip changes nothing in the record but the flag. The re-estimator reads the slot before the
+first residual write, so the strong gain and its change are the same in both revisions. The
+frame schedule does not change, and so the slot period stays 1,024 cycles and the fixed
+latency 4,518 cycles (first record word at 4,496).
+
+The base RTL and scripts stay frozen. The RTL change is a patch applied to a copy, and the ECO
+is a script on the routed base database, with its own sign-off configuration and the same
+limits.
+
+Held CRC result
+~~~~~~~~~~~~~~~
+
+Slot k's strong CRC ends in frame k+1, and its residual is written in frame k+2. Slot k+1's
+strong CRC ends at the same offset of frame k+2, while slot k's writes are still going on. The
+gate must therefore read a register that changes only at a frame boundary. The slot context
+already holds the result that way in the base revision, because the record carries it, so the
+second stepping reads the copy in the subtract stage of the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - offsets
+     - event
+     - register that holds slot k's strong CRC result
+   * - k+1
+     - 804
+     - the traceback's CRC check ends, ``strong_crc_write`` is high
+     - ``u_viterbi.u_traceback.crc_ok``
+   * - k+1
+     - 805 to 1,023
+     - copied into the strong stage
+     - ``strong_stage.strong_crc_ok`` (``ctx_strong[97]`` in the netlist)
+   * - k+2
+     - 0 to 1,023
+     - moved at the frame boundary, then slot k's residual writes reach port 0 at 326 to 837
+     - ``subtract_stage.strong_crc_ok`` (``ctx_subtract[97]``)
+   * - k+3
+     - 0 to 1,023
+     - weak gain and weak demap of slot k
+     - ``weak_stage.strong_crc_ok`` (``ctx_weak[97]``)
+   * - k+4
+     - 0 to 1,023
+     - record, word 0 bits 11 and 6
+     - ``output_stage.strong_crc_ok`` (``ctx_output[97]``)
+
+In frame k+2 the traceback's ``crc_ok`` takes the weak result of slot k-2 at offset 292 and
+slot k+1's strong result at 804, and the strong stage takes slot k+1's result at 805. A gate
+on either of them would apply slot k+1's result to slot k's last writes (from about address
+480 to 511). The gate therefore reads ``ctx_subtract.strong_crc_ok`` only. It holds slot k's
+result for the whole of frame k+2 and changes at the frame boundary, 186 cycles after the last
+write.
+
+Write gate
+~~~~~~~~~~
+
+In the base revision the subtractor's write request is the regenerator's ``write0`` register
+(``regen_write0`` at the top), high at offsets 325 to 836 of frame k+2. The slot ring decodes
+it with the buffer index into ``regen_select0`` and ORs that with capture's ``cap_select``
+into the interface registers at the macros, ``port0_enable`` and ``port0_write``. These drive
+``csb0`` and ``web0`` of port 0 of ``sky130_sram_2kbyte_1rw1r_32x512_8`` through the
+``sram_512x32`` wrapper, in cycles 326 to 837. The wrapper ties ``wmask0`` to ``4'b1111``.
+
+The second stepping gates the request at its source:
+
+``write0 <= delay_valid[SLOT_READ_LATENCY - 1] && ctx_subtract.strong_crc_ok``
+
+With the bit at 0, neither ``port0_enable`` nor ``port0_write`` of the buffer in subtract role
+rises during the subtraction, so its port 0 makes no access in frame k+2. Port 1 still reads
+the slot, which does no harm. ``wmask0`` stays tied, and capture's write path is not touched.
+We gate the request rather than the four ``port0_write`` registers at the macros because it
+is one gate instead of four, and the interface registers and their wiring in the channels
+stay as they are. The room kept free at the slot buffers' port-0 logic (see Floorplan) is
+then left for repair.
+
+The new path from ``ctx_subtract.strong_crc_ok`` to ``write0`` is an ordinary single-cycle
+path and needs no timing exception.
+
+The skip flag is the complement of the output stage's copy of the same bit, so flag and gate
+always agree. Word 0 bit 6 of the record header in ``result_output``, a constant 0 in the base
+revision, becomes ``!ctx_output.strong_crc_ok``.
+
+Cost and clocking
+~~~~~~~~~~~~~~~~~
+
+The change reuses registers that exist in the base netlist and adds no flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flops
+     - gates (estimate)
+   * - AND of ``ctx_subtract[97]`` into the D input of ``u_regenerator`` ``write0``
+     - 0
+     - 1
+   * - skip flag into the D input of ``u_result_output`` ``res_data[6]``, from the decode of
+       word index 0 and the inverted ``ctx_output[97]``
+     - 0
+     - 2 to 3
+   * - buffers on the new net from the scheduler to the regenerator, if repair needs them
+     - 0
+     - 0 to 2
+
+That is at most about 6 added cells. With the neighbours that legalization moves to make room,
+the change stays far under the limit of 300 cells added or moved, provided that the ECO script
+places the new cells on free sites beside their loads.
+
+``ctx_subtract[97]``, ``write0`` and ``res_data[6]`` are clocked by ``clk`` with no clock gate,
+so the clock tree, the scan chains and their order file do not change. Should timing repair
+call for a local copy of the held bit at the regenerator, that flop joins the ungated ``clk``
+leaf of ``write0`` and the scan chain that holds it.
+
+Verification of the second stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model applies the rule when it writes the second stepping's expected records,
+and the ECO revision's bench runs every run listed under Verification against them. It adds
+two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``eco_crc_alternate``
+     - collided slots back to back whose strong CRC fails and passes on alternate slots, so
+       that every subtraction meets the opposite result of the next slot's strong CRC; slot
+       period and latency
+   * - ``eco_failed_strong``
+     - collisions whose strong burst fails its CRC (a wrong CRC, or 14 symbols inverted in the
+       channel), so the weak pass decodes the original samples, between collisions and single
+       bursts that pass; counter reads at the end
+
+Its cases are chosen so that taking the gate from the next slot for the writes after offset
+804 changes the weak words of the record in the model, so a gate on the wrong register fails
+the run.

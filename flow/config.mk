@@ -90,17 +90,19 @@ export ROUTE_ADJUST_MET3 = 0.2
 export ROUTE_ADJUST_MET4 = 0.15
 # Antennas are repaired in the hook, with a ratio margin that the stock call lacks.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Slew and capacitance repair after the diodes, with margins for extraction
+export GRT_SLEW_MARGIN = 30
+export GRT_CAP_MARGIN = 20
 
 # detailed routing and fill
 export USE_FILL = 1
 
-# ECO trial on the routed design (make eco)
+# closure ECO on the routed design
 # Slew and capacitance are repaired again against extracted wires, with margins
 # that leave room for the difference between this extraction and sign-off's.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
-# Cells within this many microns of a new or moved one have their nets routed again as well.
-export ECO_NEIGHBOUR_DISTANCE = 3
-export ECO_INPUT = 5_route.odb
+export ECO_HOLD_MARGIN = 0.05
+export ECO_INPUT = 5_3_fillcell.odb
 export ECO_SPEF = 5_4_eco.spef
 export ECO_OUTPUT = 5_4_eco.odb

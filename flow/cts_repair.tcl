@@ -2,14 +2,50 @@
 
 source $::env(FLOW_DIR)/layout.tcl
 
-# each SRAM clock pin on the leaf net of its register
+# SRAM clock pins on leaves of their own
+# Joined to a register's leaf net, an SRAM clock pin lengthened that leaf by the
+# way to the macro's pin, and the registers on it were clocked up to 0.8 ns after
+# the mean (run P6). Each pin now gets a copy of its register's leaf driver, fed
+# from the same parent net and placed beside the pin, so the macro is clocked
+# with its register and the register's leaf stays as the tree built it. Behind a
+# clock gate the leaf net itself feeds the copy, a clock buffer.
+source $::env(FLOW_DIR)/macro_pins.tcl
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
   lassign $entry macro_name pin register_name
+  set macro [$block findInst $macro_name]
   set leaf [[[$block findInst $register_name] findITerm CLK] getNet]
-  [[$block findInst $macro_name] findITerm $pin] connect $leaf
-  puts "SRAM clock pin $macro_name/$pin on [$leaf getName]"
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master [$driver getMaster]
+  set feed [$driver findITerm A]
+  if {$feed eq "NULL" || ![regexp {__clk(buf|inv)_} [$master getName]]} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    set feed_net $leaf
+  } else {
+    set feed_net [$feed getNet]
+  }
+  set name "[string map {/ _ . _} $macro_name]_${pin}_clock"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  set output [$buffer findITerm X]
+  if {$output eq "NULL"} {
+    set output [$buffer findITerm Y]
+  }
+  $output connect $net
+  set sram_pin [$macro findITerm $pin]
+  $sram_pin connect $net
+  $buffer setLocation {*}[beside_macro_pin $macro $sram_pin [dbu 3]]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM clock pin $macro_name/$pin on $name ([$master getName]) from [$feed_net getName], beside $register_name"
 }
+global_connect
 estimate_parasitics -placement
 
 # The tree's roots stand amid their sinks, up to 1.5 mm from the clock pins, so

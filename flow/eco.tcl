@@ -1,5 +1,5 @@
-# ECO on the routed design, with extracted parasitics: scan_in buffers, slew,
-# capacitance and hold repair, antennas, then routing of the changed nets only
+# Closure ECO on the routed design: the repairs that extracted wires still ask
+# for, with only the new and changed cells placed and only their nets routed again
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
@@ -7,17 +7,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(LIMONITE_SDC)
 source $::env(FLOW_DIR)/layout.tcl
+source $::env(FLOW_DIR)/route_layers.tcl
 set block [ord::get_db_block]
 
 proc report_state {stage} {
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $stage \
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets" $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    $slew $capacitance]
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [ant::antenna_violation_count]]
 }
 
-# Each net as its pins and their cells' places, to find what the ECO changed.
+# Each net as its pins and their cells' places, and each cell as its place and
+# master, to find what the repairs changed.
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -37,52 +37,15 @@ proc net_signatures {} {
   return $signatures
 }
 
-proc cell_places {} {
-  set places {}
+proc cell_states {} {
+  set states {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-  }
-  return $places
-}
-
-proc neighbour_nets {changed reach} {
-  set block [ord::get_db_block]
-  set bin [dbu 20]
-  set bins {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      dict lappend bins "$x,[expr {[$box yMin] / $bin}]" $inst
+    if {[regexp {__(fill|decap|tapvpwrvgnd)_} [[$inst getMaster] getName]]} {
+      continue
     }
+    dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
-  set nets {}
-  foreach name $changed {
-    set box [[$block findInst $name] getBBox]
-    set x_min [expr {[$box xMin] - $reach}]
-    set x_max [expr {[$box xMax] + $reach}]
-    set y_min [expr {[$box yMin] - $reach}]
-    set y_max [expr {[$box yMax] + $reach}]
-    for {set x [expr {$x_min / $bin - 1}]} {$x <= $x_max / $bin} {incr x} {
-      for {set y [expr {$y_min / $bin - 1}]} {$y <= $y_max / $bin} {incr y} {
-        if {![dict exists $bins "$x,$y"]} {
-          continue
-        }
-        foreach other [dict get $bins "$x,$y"] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set nets [$net getName] 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
+  return $states
 }
 
 proc unroute {names} {
@@ -101,101 +64,102 @@ proc unroute {names} {
   return $count
 }
 
-# before
-# parasitics from flow/extract.tcl, run just before
+# before, on the parasitics that flow/extract.tcl wrote in its own session
 read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+check_antennas
 report_state before
+set nets_before [net_signatures]
+set cells_before [cell_states]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_slack [sta::worst_slack_cmd max]
+if {$slew_misses + $capacitance_misses == 0 && $hold_slack >= 0 && $setup_slack >= 0} {
+  puts "eco: nothing to repair, cells_added 0, cells_moved 0, cells_resized 0, nets rerouted 0"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit 0
+}
+
 remove_fillers
-set before [net_signatures]
-set places_before [cell_places]
-source $::env(FLOW_DIR)/route_layers.tcl
 global_route -start_incremental
 
-# The stitch leaves each scan_in port on its first flop's SCD pin. With no
-# buffer at the port, hold repair cannot add delay there, and the SRAM read
-# registers that start some chains are clocked up to 0.8 ns after the mean.
-set die [$block getDieArea]
-foreach port [$block getBTerms] {
-  if {![regexp {^scan_in\[[0-7]\]$} [$port getName]]} {
-    continue
-  }
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[$box yMin] == [$die yMin] ? [$box yMax] + [dbu 10] : [$box yMin] - [dbu 10]}]
-  regexp {\[([0-7])\]} [$port getName] -> chain
-  insert_buffer -net [$port getName] -buffer_cell sky130_fd_sc_hd__buf_2 -location [list [um $x] [um $y]] \
-    -buffer_name scan_in_buffer_$chain
+# repairs
+# Margins cover the gap between this extraction and sign-off's.
+if {$slew_misses + $capacitance_misses > 0} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+if {$hold_slack < 0} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -sequence sizeup,swap,buffer -skip_last_gasp -verbose
 }
 
-# The flow repaired slew and capacitance on estimated wires, and the diodes of
-# antenna repair came after it. Against extracted wires both miss, so the
-# repair runs again here with a margin.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Hold repair leaves the chains whose first flop is an SRAM read register, whose
-# leaf is up to 0.8 ns later than the mean arrival that the port budget counts
-# from. Where setup has 0.7 ns to spare, a delay cell goes after the port.
-foreach port [$block getBTerms] {
-  if {![regexp {^scan_in\[([0-7])\]$} [$port getName] -> chain]} {
+# Hold repair can leave a few endpoints (RSZ-0064). A delay cell in front of each
+# one mends it where setup has room for the delay cell's 0.5 ns at ss.
+set delay_cells 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  set name [get_full_name $pin]
+  if {[get_property $pin slack_max] < 0.7} {
+    puts [format "eco: hold at %s left at %.3f ns, with too little setup slack for a delay cell" $name [$path_end slack]]
     continue
   }
-  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins [$iterm getName]]
-    lassign [$iterm getAvgXY] found x y
-    for {set cells 0} {$cells < 3} {incr cells} {
-      set slack [get_property $pin slack_min]
-      set setup_slack [get_property $pin slack_max]
-      if {$slack >= 0 || $setup_slack < 0.7} {
-        break
-      }
-      insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 \
-        -location [list [um $x] [um $y]] -buffer_name scan_in_delay_${chain}_$cells
-      puts [format "eco: delay cell on scan_in\[%d\] before [$iterm getName], hold slack %.3f ns, setup slack %.3f ns" $chain $slack $setup_slack]
-    }
-  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -location [list [um $x] [um $y]] \
+    -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_${delay_cells}_net
+  incr delay_cells
+  puts [format "eco: delay cell before %s, hold slack was %.3f ns" $name [$path_end slack]]
 }
 report_state repaired
+
+# placement
+# Cells that were there before are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# On routed wires the repair takes one pass, and without a margin.
-repair_antennas -iterations 1
 
-# Every net whose pins changed or moved loses its wires, and detailed routing
-# routes just those from their new guides. A new or moved cell can also take the
-# access points of a neighbour's pins, which stops the router (DRT-1231) on a
-# net that was not touched, so the nets of every cell within a few microns of a
-# changed one are routed again too.
-set after [net_signatures]
+# what changed
+set added 0
+set moved 0
+set resized 0
+dict for {name state} [cell_states] {
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] location orient master
+  if {$master ne [lindex $state 2]} {
+    incr resized
+  }
+  if {$location ne [lindex $state 0] || $orient ne [lindex $state 1]} {
+    incr moved
+  }
+}
 set changed_nets {}
-dict for {name pins} $after {
-  if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
+dict for {name pins} [net_signatures] {
+  if {!([dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins)} {
     lappend changed_nets $name
   }
 }
-set changed_cells {}
-dict for {name place} [cell_places] {
-  if {!([dict exists $places_before $name] && [dict get $places_before $name] eq $place)} {
-    lappend changed_cells $name
-  }
-}
-foreach name $changed_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
-    lappend changed_cells [[$iterm getInst] getName]
-  }
-}
-set changed_cells [lsort -unique $changed_cells]
-set unrouted [unroute $changed_nets]
-incr unrouted [unroute [neighbour_nets $changed_cells [dbu $::env(ECO_NEIGHBOUR_DISTANCE)]]]
-puts "eco: [llength $changed_nets] nets changed, [llength $changed_cells] cells on them, $unrouted nets to route again"
+set rerouted [unroute $changed_nets]
+set net_count [llength [$block getNets]]
 
-# The router names a pin that it cannot reach only in its message, so after a
-# DRT-1231 the log gives the cell, whose neighbours lose their wires in turn.
+# detailed routing of the changed nets
+# A new cell can take the access points of a pin on a net that was not touched,
+# and the router then stops with DRT-1231 naming that pin. Its net loses its
+# wires as well, and routing starts again.
 set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
 set log_file [file join $::env(LOG_DIR) $log_stem.log]
 for {set attempt 1} {1} {incr attempt} {
@@ -205,18 +169,43 @@ for {set attempt 1} {1} {incr attempt} {
   set blocked {}
   set stream [open $log_file]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> cell]} {
-      lappend blocked $cell
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend blocked [[$iterm getNet] getName]
+      }
     }
   }
   close $stream
+  set blocked [lsort -unique $blocked]
   if {$attempt > 4 || ![llength $blocked]} {
     error "eco: detailed routing failed: $message"
   }
-  set count [unroute [neighbour_nets [lsort -unique $blocked] [dbu [expr {5 * $attempt}]]]]
-  puts "eco: [llength $blocked] cells without pin access, $count more nets to route again"
+  set count [unroute $blocked]
+  incr rerouted $count
+  puts "eco: DRT-1231 on [llength $blocked] nets, $count of them unrouted and routed again"
 }
+
+# Rerouted nets can break the antenna rule again, so the repair and routing of
+# the diodes' nets follow while any net is over.
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+for {set round 1} {[ant::antenna_violation_count] > 0 && $round <= 3} {incr round} {
+  set nets_before_diodes [net_signatures]
+  repair_antennas -iterations 1
+  detailed_placement
+  set diode_nets {}
+  dict for {name pins} [net_signatures] {
+    if {!([dict exists $nets_before_diodes $name] && [dict get $nets_before_diodes $name] eq $pins)} {
+      lappend diode_nets $name
+    }
+  }
+  incr rerouted [unroute $diode_nets]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+puts [format "eco: cells_added %d, cells_moved %d, cells_resized %d, nets rerouted %d of %d (%.2f%%)" \
+  $added $moved $resized $rerouted $net_count [expr {100.0 * $rerouted / $net_count}]]
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -48,3 +48,52 @@ foreach synchronizer {u_core_reset u_port_reset} {
 set pin [$port getBBox]
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net scan_mode \
   -location [list [um [$pin xMin]] [expr {[um [$pin yMax]] + 20}]] -buffer_name scan_mode_port_buffer
+
+# SRAM inputs driven from afar
+# Nets into the SRAMs' data, address and control pins run up to 1.5 mm from the
+# ACS array and the slot ring, and the long last stretch on met4 ended with 1.07 ns
+# of slew at the survivor memories' din pins and two antenna faults into din (run
+# P6). Each input whose driver stands more than 60 um away gets a buffer
+# just outside the halo in front of its pin, so the wire into the macro is a few
+# microns long and the long net ends on a cell gate that the antenna repair knows.
+source $::env(FLOW_DIR)/macro_pins.tcl
+set reach [dbu 60]
+set buffered 0
+set farthest 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![regexp {^(din|addr|wmask|csb|web)} $pin_name] || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    lassign [beside_macro_pin $macro $iterm [dbu 6]] x y
+    set name "[string map {/ _ . _} [$macro getName]]_${pin_name}_buffer"
+    set name [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$macro getName]/$pin_name] \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+    incr buffered
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+puts [format "SRAM inputs buffered at their pins: %d, farthest driver %.0f um away" $buffered [um $farthest]]

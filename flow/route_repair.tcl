@@ -1,10 +1,38 @@
-# After global routing: late setup repair that moves no cell, then antennas
+# After global routing: antennas first, then slew and capacitance with margins, then late setup repair
+
+# The SRAM inputs carry an antenna gate area in the run-time LEF, so nets that
+# end on them are repaired too. A 30% margin leaves room for detailed routing.
+# Diodes come before the last slew repair, because each one loads its net and
+# the diodes of run P6, added after it, left 472 pins over the slew limit.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# The margins cover the gap between the global-route estimate and extraction at
+# sign-off, which is written in the run record with the margin that follows.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -format end -max_count 10
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+
+# New buffers bring short new nets, which rarely break the antenna rule. Any
+# that do are repaired, and their nets' slew is repaired again.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_slew.log
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas -iterations 2 -ratio_margin 30
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+}
 
 # Only cells that keep their footprint are resized and only pins are swapped,
 # so placement stands and just the touched nets are routed again.
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack_cmd max]
-puts [format "Setup slack after the stock repair: %.3f ns" [sta::time_sta_ui $setup_slack]]
+puts [format "Setup slack after slew repair: %.3f ns" [sta::time_sta_ui $setup_slack]]
 if {$setup_slack < 0} {
   global_route -start_incremental
   repair_timing -setup -sequence sizeup,swap -skip_last_gasp -repair_tns 0 -match_cell_footprint -verbose
@@ -12,9 +40,6 @@ if {$setup_slack < 0} {
   estimate_parasitics -global_routing
 }
 
-# The SRAM inputs carry an antenna gate area in the run-time LEF, so nets that
-# end on them are repaired too. A 30% margin leaves room for detailed routing.
-repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
@@ -22,3 +47,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators -format end -max_count 10

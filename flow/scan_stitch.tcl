@@ -216,6 +216,103 @@ foreach order $chains {
 }
 set chains $ordered
 
+# Neither end of a chain may sit where the clock tree will put an SRAM clock
+# pin on the same leaf: that leaf carries the macro's clock pin as well and
+# arrives late, up to 0.8 ns after the mean arrival that the scan ports' budgets
+# count from (run P6, hold from scan_in -0.553 ns at ss). A flop within 150 um
+# of an SRAM clock pin (Manhattan), or on an SRAM pin's net through
+# buffers, ends no chain, and neither does a synchronizer stage. The nearest
+# eligible flop along the chain takes the end position, so the chain keeps its
+# flops and gains one hop.
+set ::sram_end_keepout [dbu 150]
+set ::sram_clock_points {}
+set ::sram_pin_flops {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set box [$iterm getBBox]
+    if {[regexp {^clk[01]$} $pin]} {
+      lappend ::sram_clock_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set net [$iterm getNet]
+    if {![regexp {^(dout|din|addr|csb|web|wmask)} $pin] || $net eq "NULL"} {
+      continue
+    }
+    set nets [list $net]
+    for {set hop 0} {$hop < 3 && [llength $nets]} {incr hop} {
+      set next {}
+      foreach hop_net $nets {
+        foreach other [$hop_net getITerms] {
+          set cell [$other getInst]
+          set master [[$cell getMaster] getName]
+          if {[regexp {^sky130_fd_sc_hd__se?df} $master]} {
+            dict set ::sram_pin_flops [$cell getName] 1
+          } elseif {[regexp {__(buf|inv|clkbuf)_} $master]} {
+            foreach output [$cell getITerms] {
+              if {$output ne $other && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+}
+if {![llength $::sram_clock_points]} {
+  error "scan_stitch: no SRAM clock pin found"
+}
+
+proc end_eligible {inst} {
+  set name [$inst getName]
+  if {[dict exists $::sram_pin_flops $name] || [regexp {(^|/)(u_\w*sync|u_core_reset|u_port_reset)/} $name]} {
+    return 0
+  }
+  lassign [centre $inst] x y
+  foreach point $::sram_clock_points {
+    if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) < $::sram_end_keepout} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ordered {}
+set chain 0
+foreach order $chains {
+  set first -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    if {[end_eligible [lindex $order $index]]} {
+      set first $index
+      break
+    }
+  }
+  set last -1
+  for {set index [expr {[llength $order] - 1}]} {$index > $first} {incr index -1} {
+    if {[end_eligible [lindex $order $index]]} {
+      set last $index
+      break
+    }
+  }
+  if {$first < 0 || $last < 0} {
+    error "scan_stitch: chain $chain has no two flops clear of the SRAM clock leaves"
+  }
+  set head [lindex $order $first]
+  set tail [lindex $order $last]
+  set order [lreplace $order $last $last]
+  set order [lreplace $order $first $first]
+  set order [concat [list $head] $order [list $tail]]
+  puts [format "scan_stitch: chain %d starts on %s (position %d before) and ends on %s (position %d before)" \
+    $chain [$head getName] $first [$tail getName] $last]
+  lappend ordered $order
+  incr chain
+}
+set chains $ordered
+
 # scan_enable tree
 # A single net to every SCE pin stalls the placer's repair for many minutes, so
 # the enable runs to one buffer for each chain, and from it to one buffer for
@@ -265,6 +362,7 @@ foreach order $chains {
 set tie_net [$block findNet scan_tie_low]
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set chain_file [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+set port_buffers {}
 puts $chain_file "# scan chains written by flow/scan_stitch.tcl: chain, position from scan_in, instance"
 set chain 0
 foreach order $chains {
@@ -274,6 +372,15 @@ foreach order $chains {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in_port connect $previous
   }
+
+  # A buffer at the port drives the first SCD, so that the port has its own
+  # driver and hold repair has a net to work on behind it.
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm X] connect $buffered
+  set previous $buffered
+  lappend port_buffers $port_buffer
 
   set position 0
   foreach inst $order {
@@ -379,6 +486,13 @@ foreach order $chains {
     set size [list [um [$box dx]] [um [$box dy]]]
     set x [free_x $edge [lindex [centre $inst] 0]]
     place_pin -pin_name $name -layer met2 -location [list [um $x] [um $y]] -pin_size $size -force_to_die_boundary
+    if {[string match scan_in* $name]} {
+      set core [$block getCoreArea]
+      set buffer_y [expr {$chain == 7 ? [$core yMax] - [dbu 5] : [$core yMin] + [dbu 5]}]
+      set port_buffer [lindex $port_buffers $chain]
+      $port_buffer setLocation $x $buffer_y
+      $port_buffer setPlacementStatus PLACED
+    }
   }
   incr chain
 }

@@ -172,6 +172,53 @@ foreach macro [$block getInsts] {
 }
 record sram_clock_pins $failures
 
+# chain ends
+# No chain may begin or end on a leaf that also clocks an SRAM pin, and each end
+# is shown against the mean arrival that the scan ports' budgets count from.
+set failures {}
+set chain_file [file join [file dirname $database] scan_chains.txt]
+if {![file exists $chain_file]} {
+  lappend failures "$chain_file is missing"
+} else {
+  set stream [open $chain_file]
+  set ends {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+      dict lappend ends $chain $name
+    }
+  }
+  close $stream
+  if {[dict size $ends] != 8} {
+    lappend failures "$chain_file lists [dict size $ends] chains, not 8"
+  }
+  dict for {chain names} $ends {
+    foreach name [list [lindex $names 0] [lindex $names end]] end {first last} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend failures "chain $chain: $end flop $name is not in the database"
+        continue
+      }
+      set leaf [[$inst findITerm CLK] getNet]
+      foreach iterm [$leaf getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend failures "chain $chain: $end flop $name shares [$leaf getName] with [[$iterm getInst] getName]"
+        }
+      }
+      set clock [expr {$chain == 7 ? "reg_clk" : "clk"}]
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise 1]
+      foreach corner {slow fast} {
+        if {![dict exists $arrivals $clock $corner] || ![dict exists $table $clock,$corner]} {
+          lappend failures "chain $chain: $end flop $name has no $clock arrival at $corner"
+          continue
+        }
+        set offset [expr {[dict get $arrivals $clock $corner] * 1e9 - [mean [dict get $table $clock,$corner]]}]
+        puts [format "chain %d %-5s %-5s %+.3f ns from the mean, %s" $chain $end $corner $offset $name]
+      }
+    }
+  }
+}
+record chain_ends $failures
+
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
 

@@ -5,12 +5,14 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 runs="${*:-single core_reset reg_reset}"
-work=build/four_state
+design="${DESIGN_JSON:-design.json}"
+work="${FOUR_STATE_WORK:-build/four_state}"
 mkdir -p "$work"
 
 cell_models="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+cases=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design")
 
 # The kit's cell library is read for the clock-gate cell only.
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s limonite_tb -o "$work/limonite_tb.vvp" \
@@ -20,7 +22,7 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s limonite_tb -o "$work/limonite_tb.
 status=0
 for run in $runs; do
   log="$work/$run.log"
-  if ! timeout 600 vvp -n "$work/limonite_tb.vvp" "+test=$run" > "$log" 2>&1; then
+  if ! timeout 600 vvp -n "$work/limonite_tb.vvp" "+test=$run" "+cases=$cases" > "$log" 2>&1; then
     echo "four-state $run: simulator failed or timed out"
     status=1
     continue

@@ -1,0 +1,206 @@
+# Second stepping on the routed base revision: the write gate and the skip flag
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_BASE_ODB) $::env(ECO_BASE_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(LIMONITE_SDC)
+source $::env(FLOW_DIR)/layout.tcl
+source $::env(FLOW_DIR)/route_layers.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The one register whose name matches, by its RTL name in the flat netlist.
+proc find_register {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $pattern $name] && [regexp {__s?e?df} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "second stepping: [llength $found] registers match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc output_net {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    error "second stepping: [$inst getName] drives no net from Q"
+  }
+  return $net
+}
+
+# A new cell beside the register that it feeds, placed for now at its load.
+proc new_cell {master name load} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $cell setLocation {*}[$load getLocation]
+  $cell setPlacementStatus PLACED
+  lappend ::eco_cells $cell
+  return $cell
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend ::eco_nets $name
+  return $net
+}
+
+proc report_state {stage} {
+  puts [format "second stepping %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set ::eco_cells {}
+set ::eco_nets {}
+estimate_parasitics -placement
+report_state before
+set base_cells {}
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# write gate
+# The subtractor's write request is taken only when the held strong CRC result
+# passed. The subtract stage's copy of the context holds it through the frame,
+# while the decoder's and the strong stage's copies already take the next slot's.
+set write0 [find_register {^u_regenerator/write0\$}]
+set held [find_register {^u_scheduler/ctx_subtract\[97\]\$}]
+set request [[$write0 findITerm D] getNet]
+set gate [new_cell sky130_fd_sc_hd__and2_1 eco_write_gate $write0]
+set gated [new_net eco_write_gate_net]
+[$gate findITerm A] connect $request
+[$gate findITerm B] connect [output_net $held]
+[$gate findITerm X] connect $gated
+[$write0 findITerm D] disconnect
+[$write0 findITerm D] connect $gated
+lappend ::eco_nets [$request getName] [[output_net $held] getName]
+
+# skip flag
+# Word 0 bit 6 was a constant 0, so the record register's bit 6 takes the skip
+# flag in the cycle that loads word 0: sending, word_index at 0 and the output
+# stage's strong CRC result failed.
+set flag [find_register {^u_result_output/res_data\[6\]\$}]
+set sending [find_register {^u_result_output/sending\$}]
+set ok [find_register {^u_scheduler/ctx_output\[97\]\$}]
+for {set bit 0} {$bit < 5} {incr bit} {
+  set index($bit) [output_net [find_register "^u_result_output/word_index\\\[$bit\\\]\\\$"]]
+}
+set low_zero [new_cell sky130_fd_sc_hd__nor3_1 eco_word_zero_low $flag]
+set high_zero [new_cell sky130_fd_sc_hd__nor2_1 eco_word_zero_high $flag]
+set skip [new_cell sky130_fd_sc_hd__and4b_1 eco_skip_flag $flag]
+set merge [new_cell sky130_fd_sc_hd__or2_1 eco_skip_merge $flag]
+foreach {cell pin net} [list $low_zero A $index(0) $low_zero B $index(1) $low_zero C $index(2) \
+    $high_zero A $index(3) $high_zero B $index(4)] {
+  [$cell findITerm $pin] connect $net
+  lappend ::eco_nets [$net getName]
+}
+set low_net [new_net eco_word_zero_low_net]
+set high_net [new_net eco_word_zero_high_net]
+set skip_net [new_net eco_skip_flag_net]
+set merged [new_net eco_skip_merge_net]
+[$low_zero findITerm Y] connect $low_net
+[$high_zero findITerm Y] connect $high_net
+[$skip findITerm A_N] connect [output_net $ok]
+[$skip findITerm B] connect [output_net $sending]
+[$skip findITerm C] connect $low_net
+[$skip findITerm D] connect $high_net
+[$skip findITerm X] connect $skip_net
+set word [[$flag findITerm D] getNet]
+[$merge findITerm A] connect $word
+[$merge findITerm B] connect $skip_net
+[$merge findITerm X] connect $merged
+[$flag findITerm D] disconnect
+[$flag findITerm D] connect $merged
+lappend ::eco_nets [$word getName] [[output_net $ok] getName] [[output_net $sending] getName]
+global_connect
+
+# placement
+# Base cells are locked, so only the new cells move, to free sites beside their loads.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::eco_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_state edited
+
+# routing of the new and changed nets only
+set rerouted 0
+foreach name [lsort -unique $::eco_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_stepping.rpt
+
+# A new cell can take the access points of a pin on a net that was not touched,
+# and the router then stops with DRT-1231 naming that pin. That net loses its
+# wires as well, and routing starts again.
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/second_stepping_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set blocked {}
+  set stream [open $log_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend blocked [$iterm getNet]
+      }
+    }
+  }
+  close $stream
+  if {$attempt > 4 || ![llength $blocked]} {
+    error "second stepping: detailed routing failed: $message"
+  }
+  foreach net [lsort -unique $blocked] {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "second stepping: DRT-1231 on [llength [lsort -unique $blocked]] nets, routed again"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/second_stepping_antennas.log
+
+# what changed
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $base_cells $name] location master
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts [format "second stepping: cells_added %d, cells_moved %d, cells_resized %d, nets rerouted %d" \
+  $added $moved $resized $rerouted]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
