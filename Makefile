@@ -154,7 +154,7 @@ second-stepping: eco-source
 
 $(ECO_SYNTH_NETLIST): $(wildcard build/eco/source/rtl/*.sv) $(VIEW_FILES)
 	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_SYNTH) \
-	  VERILOG_FILES="$(ECO_SOURCE)/rtl/limonite_pkg.sv $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -v limonite_pkg)" \
+	  VERILOG_FILES="$(ECO_SOURCE)/rtl/limonite_pkg.sv $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -v limonite_pkg | tr "\n" " ")" \
 	  do-yosys-canonicalize do-yosys
 
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/second_stepping.sha
