@@ -74,7 +74,8 @@ set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_slack [sta::worst_slack_cmd max]
-if {$slew_misses + $capacitance_misses == 0 && $hold_slack >= 0 && $setup_slack >= 0} {
+set antenna_nets [ant::antenna_violation_count]
+if {$slew_misses + $capacitance_misses + $antenna_nets == 0 && $hold_slack >= 0 && $setup_slack >= 0} {
   puts "eco: nothing to repair, cells_added 0, cells_moved 0, cells_resized 0, nets rerouted 0"
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit 0
@@ -102,14 +103,14 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
   set pin [$path_end pin]
   set name [get_full_name $pin]
   if {[get_property $pin slack_max] < 0.7} {
-    puts [format "eco: hold at %s left at %.3f ns, with too little setup slack for a delay cell" $name [$path_end slack]]
+    puts [format "eco: hold at %s left at %.3f ns, with too little setup slack for a delay cell" $name [sta::time_sta_ui [$path_end slack]]]
     continue
   }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -location [list [um $x] [um $y]] \
     -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_${delay_cells}_net
   incr delay_cells
-  puts [format "eco: delay cell before %s, hold slack was %.3f ns" $name [$path_end slack]]
+  puts [format "eco: delay cell before %s, hold slack was %.3f ns" $name [sta::time_sta_ui [$path_end slack]]]
 }
 report_state repaired
 

@@ -21,6 +21,40 @@ if {$group ne "NULL"} {
   puts "ACS fence released: [llength $members] cells keep their global placement"
 }
 
+# unloaded buffers
+# The stitch takes the scan pins off the tie net and the scan_in ports' stock
+# buffers, and the buffer trees behind them are left driving nothing (350 cells
+# in run P8). Each goes, and then any buffer that fed only such cells.
+proc drives_nothing {cell} {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 0
+    }
+  }
+  return 1
+}
+set removed 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach cell [$block getInsts] {
+    if {![regexp {__(buf|clkbuf)_} [[$cell getMaster] getName]] || ![drives_nothing $cell]} {
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $cell
+    incr removed
+    set found 1
+  }
+}
+puts "Buffers that drove nothing, removed: $removed"
+
 # scan_mode is held by case analysis in both modes, so the stock port buffering
 # and slew repair pass it by, and the bare port drove the reset-bypass gates of
 # both synchronizers 1.3 mm away (1.11 ns of slew). A buffer beside each

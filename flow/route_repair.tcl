@@ -7,12 +7,16 @@
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# The margins cover the gap between the global-route estimate and extraction at
-# sign-off, which is written in the run record with the margin that follows.
+# The margins cover the gap between the estimate and extraction at sign-off,
+# which is written in the run record with the margin that follows. After the
+# diodes the global-route parasitics are left inconsistent (EST-0104), so this
+# repair runs on placement parasitics inside an incremental route, which then
+# routes every net that it touched.
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators -format end -max_count 10
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
+estimate_parasitics -placement
 global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 
@@ -21,20 +25,22 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_slew.log
 if {[ant::antenna_violation_count] > 0} {
   repair_antennas -iterations 2 -ratio_margin 30
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
+  estimate_parasitics -placement
   global_route -start_incremental
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
   detailed_placement
   global_route -end_incremental
 }
 
 # Only cells that keep their footprint are resized and only pins are swapped,
-# so placement stands, and the resizer routes the touched nets again itself.
+# so placement stands and just the touched nets are routed again.
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack_cmd max]
 puts [format "Setup slack after slew repair: %.3f ns" [sta::time_sta_ui $setup_slack]]
 if {$setup_slack < 0} {
+  global_route -start_incremental
   repair_timing -setup -sequence sizeup,swap -skip_last_gasp -repair_tns 0 -match_cell_footprint -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_repair.rpt
   estimate_parasitics -global_routing
 }
 
