@@ -180,14 +180,22 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(KLAYOUT_TECH)
 	$(ORFS) do-gds
 
-# hand-off views of the routed block: GDS, abstract LEF, Liberty at three corners,
-# netlist, the flow's extracted SPEF and the SDC of each mode
+# hand-off views of both revisions, each in its own folder: GDS, abstract LEF,
+# Liberty at three corners, netlist, the flow's extracted SPEF, the SDC of each
+# mode and the routed database
 HANDOFF = build/handoff
-handoff: $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	for step in slow typical fast shift; do HANDOFF_STEP=$$step $(OPENROAD) scripts/handoff.tcl || exit 1; done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/limonite.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/limonite.spef
+handoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	for revision in base second_stepping; do \
+	  results=$(RESULTS); \
+	  [ $$revision = base ] || results=$(ECO_RESULTS); \
+	  mkdir -p $(HANDOFF)/$$revision; \
+	  for step in slow typical fast shift; do \
+	    HANDOFF_STEP=$$step HANDOFF_RESULTS=$$results HANDOFF_OUT=$(HANDOFF)/$$revision $(OPENROAD) scripts/handoff.tcl || exit 1; \
+	  done; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$revision/limonite.gds; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$revision/limonite.spef; \
+	  cp $$results/6_final.odb $(HANDOFF)/$$revision/limonite.odb; \
+	done
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -7,14 +7,16 @@ group of random-access carriers. This page is for the chip team that places thos
 Views
 -----
 
-``make handoff`` writes the hand-off views of the routed block under ``build/handoff``: GDS,
-abstract LEF, Liberty timing models at the slow (ss 1.60 V 100 C), typical (tt 1.80 V 25 C) and
-fast (ff 1.95 V -40 C) corners, the final netlist, the SPEF of the flow's extraction with the
-kit's one set of extraction rules, and the SDC of each mode with the port budgets resolved
-against the routed clock tree. Each Liberty model is written in a session with its corner
-alone. The SRAMs have a typical view only, so every model's paths through them are estimates.
-None of the views is kept in the repository, and ``make`` rebuilds them from a clean
-checkout.
+Both revisions are delivered, the base revision and the second stepping (see Second
+stepping below). ``make handoff`` writes the hand-off views of each routed revision under
+``build/handoff/base`` and ``build/handoff/second_stepping``: GDS, abstract LEF, Liberty timing
+models at the slow (ss 1.60 V 100 C), typical (tt 1.80 V 25 C) and fast (ff 1.95 V -40 C)
+corners, the final netlist, the SPEF of the flow's extraction with the kit's one set of
+extraction rules, the SDC of each mode with the port budgets resolved against the routed
+clock tree, and the routed database. Each Liberty model is written in a session with its
+corner alone. The SRAMs have a typical view only, so every model's paths through them, the
+SRAM share of power and the IR-drop figures are estimates. None of the views is kept in the
+repository, and ``make`` rebuilds them from a clean checkout.
 
 Placement and neighbours
 ------------------------
@@ -52,9 +54,11 @@ Power
 
 Signals use met1 to met4 only. met5 carries power only: the block's supply pins are its met5
 straps, which run east-west over the whole block so that the chip's met5 grid can join them
-by abutment or with vias from above. The block takes the static IR-drop budget of 3% per rail
-from the pin to any cell, so the chip grid's own drop adds to it. The drop estimate assumes
-5 mW for each 512x32 and 256x32 memory and 3 mW for the 1024x8 memory.
+by abutment or with vias from above. The static IR-drop limit of 3% per rail is shared between
+the levels, because the drops add: the block keeps 1% from its met5 pins to any cell, and the
+chip grid has the other 2% from the pads to the block's pins. The block's own drop is far
+inside its share (see the README for the figure of the signed-off run). The drop estimate
+assumes 5 mW for each 512x32 and 256x32 memory and 3 mW for the 1024x8 memory.
 
 Clocks and resets
 -----------------
@@ -72,3 +76,28 @@ Full scan, eight chains. Chains 0 to 6 run on ``clk`` with their ports on the so
 chain 7 on ``reg_clk`` with its ports on the north edge. ``scan_mode`` bypasses both reset
 synchronizers and is held high through the whole test. ``scan_enable`` is the shift enable
 and the clock gates' test enable.
+
+Second stepping
+---------------
+
+The second stepping is a functional ECO on the routed base revision. It subtracts the strong
+burst only when its CRC passed, and word 0 bit 6 of every record is the skip flag (interface
+specification, section Revisions). At the ports the two revisions differ only in the records' words that
+the interface specification lists. Pins, outline, supplies, clocks, port budgets and the
+scan chains are the same, so a chip floorplan and its constraints take either revision
+unchanged.
+
+In the layout the second stepping adds five logic gates: an AND gate beside the subtractor's
+write request, and two NOR gates, an AND gate with one inverted input and an OR gate beside
+the record register's bit 6. No base cell moves, no flop is added, the clock tree is
+untouched, and only the nets of the new gates are routed again. The Liberty views of the two
+revisions can differ by a few picoseconds on the ``res_data[6]`` arc.
+
+Rebuilding
+----------
+
+``make final`` builds the base revision from the RTL to GDS in ``build/flow``.
+``make second-stepping`` applies the patches of ``eco/`` to a copy of the sources
+(``build/eco/source``), synthesizes that copy for the equivalence check, and runs the ECO
+script ``eco/second_stepping.tcl`` on the base revision's routed database, with the final
+stage in ``build/eco/flow``. ``make signoff`` does both and signs off each revision.

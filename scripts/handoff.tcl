@@ -1,5 +1,5 @@
 # Hand-off views of the routed block, one step a session
-# Usage: HANDOFF_STEP=slow|typical|fast|shift openroad -exit scripts/handoff.tcl
+# Usage: HANDOFF_STEP=slow|typical|fast|shift [HANDOFF_RESULTS=DIR HANDOFF_OUT=DIR] openroad -exit scripts/handoff.tcl
 #   slow, typical, fast: the Liberty timing model at that corner under the functional
 #     constraints; slow also writes the abstract LEF, the netlist and the functional SDC
 #   shift: the SDC of the scan-shift mode
@@ -8,7 +8,13 @@
 
 set step $::env(HANDOFF_STEP)
 set results build/flow/results/sky130hd/limonite/base
-set out build/handoff
+set out build/handoff/base
+if {[info exists ::env(HANDOFF_RESULTS)]} {
+  set results $::env(HANDOFF_RESULTS)
+}
+if {[info exists ::env(HANDOFF_OUT)]} {
+  set out $::env(HANDOFF_OUT)
+}
 file mkdir $out
 foreach needed [list $results/6_final.odb $results/6_final.spef] {
   if {![file exists $needed]} {
