@@ -45,6 +45,48 @@ foreach entry $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "SRAM clock pin $macro_name/$pin on $name ([$master getName]) from [$feed_net getName], beside $register_name"
 }
+
+# Registers on trunk nets
+# The tree builder can hang a register on a branch net among the leaf buffers,
+# where it sees the branch's long wire (u_register_file data_in[10] had 0.26 ns
+# of clock slew at tt in run P8). Each such register gets a leaf of its own, a
+# copy of a leaf buffer on that branch placed beside it.
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_master ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {__clkbuf_} [$master getName]] && ![string match clkload* [[$iterm getInst] getName]]} {
+      set leaf_master $master
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$leaf_master eq "" || ![llength $sinks]} {
+    continue
+  }
+  foreach sink $sinks {
+    set register [$sink getInst]
+    set name "[string map {/ _ . _ \\ {} [ _ ] _ $ _} [$register getName]]_clock"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $sink disconnect
+    $sink connect $leaf
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    incr moved_sinks
+    puts "Register [$register getName] off branch net [$net getName], on a leaf of its own"
+  }
+}
+puts "Registers moved off branch nets: $moved_sinks"
+
 global_connect
 estimate_parasitics -placement
 
