@@ -115,10 +115,13 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 report_state repaired
 
 # placement
-# Cells that were there before are locked, so only new and resized cells move.
+# Cells that were there before with the same master are locked, so only new and
+# resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
