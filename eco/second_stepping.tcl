@@ -139,12 +139,11 @@ estimate_parasitics -placement
 report_state edited
 
 # routing of the new and changed nets only
-set rerouted 0
+set rerouted [llength [lsort -unique $::eco_nets]]
 foreach name [lsort -unique $::eco_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_stepping.rpt

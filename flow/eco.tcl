@@ -157,7 +157,10 @@ dict for {name pins} [net_signatures] {
     lappend changed_nets $name
   }
 }
-set rerouted [unroute $changed_nets]
+# The incremental route has already dropped the wires of the nets that it
+# routed again, so every changed net counts as rerouted.
+unroute $changed_nets
+set rerouted [llength $changed_nets]
 set net_count [llength [$block getNets]]
 
 # detailed routing of the changed nets
