@@ -87,9 +87,10 @@ the interface specification lists. Pins, outline, supplies, clocks, port budgets
 scan chains are the same, so a chip floorplan and its constraints take either revision
 unchanged.
 
-In the layout the second stepping adds five logic gates: an AND gate beside the subtractor's
-write request, and two NOR gates, an AND gate with one inverted input and an OR gate beside
-the record register's bit 6. No base cell moves, no flop is added, the clock tree is
+In the layout the second stepping adds five logic gates and a buffer: an AND gate beside the
+subtractor's write request, fed from a buffer beside the scheduler's held CRC bit about
+750 um away, and two NOR gates, an AND gate with one inverted input and an OR gate beside the
+record register's bit 6. No base cell moves, no flop is added, the clock tree is
 untouched, and only the nets of the new gates are routed again. The Liberty views of the two
 revisions can differ by a few picoseconds on the ``res_data[6]`` arc.
 

@@ -118,6 +118,42 @@ set word [[$flag findITerm D] getNet]
 [$flag findITerm D] disconnect
 [$flag findITerm D] connect $merged
 lappend ::eco_nets [$word getName] [[output_net $ok] getName] [[output_net $sending] getName]
+
+# long inputs
+# The held result sits in the scheduler, about 750 um from the write gate. A new
+# input that far from its driver gets a buffer beside the driver, so the
+# register's own loads keep their wire and the long net has a strong driver.
+foreach cell $::eco_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $::eco_cells [$driver getInst]] >= 0} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$cell getLocation] x y
+    if {abs($driver_x - $x) + abs($driver_y - $y) < [dbu 150]} {
+      continue
+    }
+    set name "[$cell getName]_[[$iterm getMTerm] getName]_buffer"
+    set buffer [new_cell sky130_fd_sc_hd__buf_4 $name [$driver getInst]]
+    set far [new_net ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far
+    $iterm disconnect
+    $iterm connect $far
+    puts [format "second stepping: %s drives %s/%s from %.0f um away, through %s" [[$driver getInst] getName] \
+      [$cell getName] [[$iterm getMTerm] getName] [um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] $name]
+  }
+}
 global_connect
 
 # placement
@@ -176,7 +212,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "second stepping: DRT-1231 on [llength [lsort -unique $blocked]] nets, routed again"
 }
+# A longer route to a new gate can break the antenna rule. One diode beside the
+# gate, placed with the base cells locked, did not clear such a net in three
+# rounds of routing (trial on run P8), so the check reports them for now.
 check_antennas -report_file $::env(REPORTS_DIR)/second_stepping_antennas.log
+puts "second stepping: [ant::antenna_violation_count] nets over the antenna rule"
 
 # what changed
 set added 0

@@ -81,6 +81,24 @@ rest on their typical-only Liberty and are estimates.
      - 0 (router)
      - 14 antenna nets
      - p7_eco_trial.rst
+   * - P8
+     - detailed route and closure ECO trials (``build/flow``)
+     - flow extraction -0.027, +0.008 after the ECO
+     - 0
+     - +0.074 (flow extraction)
+     - 0
+     - 0 (router)
+     - 46% of the core used
+     - p8_closure_flow.rst
+   * - P9
+     - ``make signoff`` from a clean checkout, both revisions
+     - see the README
+     - 0
+     - see the README
+     - 0
+     - 0 (router)
+     - 46% of the core used
+     - p9_clean_signoff.rst
 
 ``signoff.csv`` holds the main figures of the P6 database, written by ``signoff run
 signoff/limonite.toml --record`` with every check but drc, lvs and mutants. Sign-off's

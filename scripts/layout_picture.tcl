@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
     set unit macro
   } elseif {[string match "*TAP*" [$master getType]] || [string match "*tap*" [$master getName]]} {
     continue
+  } elseif {[string match eco_* [$inst getName]]} {
+    set unit eco
   } else {
     set unit [lindex [split [$inst getName] "/"] 0]
     if {[string match "*u_acs_array*" [$inst getName]]} {

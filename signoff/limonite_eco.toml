@@ -17,13 +17,11 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # Macros, pins and the clock tree are frozen, and no base cell moves. The ECO adds
-# combinational gates only, so no flop joins a leaf or a chain. Fill cells are
-# placed again around the new cells, so they take new names and places.
+# combinational gates only, so no flop joins a leaf or a chain.
 [frozen]
 start = "$base/5_route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "second stepping as a functional ECO: only the write gate and the skip flag's gates are added; fill cells are placed again around them"
+reason = "second stepping as a functional ECO: only the write gate, the skip flag's gates and a buffer for the held bit's long net are added"
 
 # the specification's ECO limit
 [[goal]]
