@@ -28,8 +28,9 @@ and each to a script that no earlier stage reads:
 
 So every stage ran with the scripts of 95755cc, except the closure ECO, which ran with
 764dbfd's ``flow/eco.tcl`` (its printed count of rerouted nets is 0; the count below comes
-from comparing the databases before and after it). The run took 5 hours of wall clock on 8
-threads, beside the P8 build on another 8, to the end of both sign-off runs.
+from comparing the databases before and after it). ``make signoff`` ended at 13:50, 5 hours after the start, on 8 threads beside the P8 build on
+another 8, with the second stepping's sign-off complete and the base's stopped by the machine
+(see Sign-off).
 
 Base revision
 -------------
@@ -84,6 +85,30 @@ gates.
 
 Sign-off
 --------
+
+The two sign-off runs went side by side, as ``make signoff`` starts them, while a trial of
+the second stepping's script ran on P8's database. At 13:00 the machine ran out of memory and
+the kernel stopped the base revision's run (``Out of memory: Killed process 644 (python3)``,
+11.6 GB). By then it had judged every check but drc, lvs, routing, ir, goals and record, and
+those six ran again on their own (``signoff run signoff/limonite.toml --only
+drc,lvs,routing,ir,goals,record``, out folder ``build/signoff/full_rest``). The second
+stepping's run was not affected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - second stepping
+   * - setup, ss, worst
+     - +0.005 ns
+     - +0.005 ns
+   * - hold, worst (ff)
+     - +0.086 ns
+     - +0.086 ns
+   * - IR drop, VDD and VSS
+     - 0.05% and 0.04% (estimate)
+     - 0.05% and 0.04% (estimate)
 
 See the README for the table of targets against results. The checks that failed:
 

@@ -92,9 +92,9 @@ rest on their typical-only Liberty and are estimates.
      - p8_closure_flow.rst
    * - P9
      - ``make signoff`` from a clean checkout, both revisions
-     - see the README
+     - sign-off +0.005 (both revisions)
      - 0
-     - see the README
+     - sign-off +0.086 (ff)
      - 0
      - 0 (router)
      - 46% of the core used
