@@ -221,12 +221,13 @@ ci:
 	test $$failed -eq 0
 
 # Both revisions, then sign-off and the project's own checks on each routed design.
-# The two sign-off runs go side by side. Every check runs, and the target fails
-# when any of them fails.
+# The two sign-off runs go one after the other: side by side they took 23 GB with
+# their DRC and LVS, and in run P9 the machine stopped one of them for memory.
+# Every check runs, and the target fails when any of them fails.
 signoff: final second-stepping
 	status=0; \
-	signoff run signoff/limonite.toml -j 7 --out build/signoff/full > build/signoff_full.log 2>&1 & base=$$!; \
-	signoff run signoff/limonite_eco.toml -j 7 --out build/signoff/eco > build/signoff_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/limonite.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/limonite_eco.toml -j 8 --out build/signoff/eco || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/clock_report.tcl || status=1; \
 	scripts/four_state_sim.sh || status=1; \
@@ -234,9 +235,6 @@ signoff: final second-stepping
 	CLOCK_REPORT_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	DESIGN_JSON=build/eco/source/design.json FOUR_STATE_WORK=build/four_state_eco scripts/four_state_sim.sh || status=1; \
 	SCAN_SIM_WORK=build/scan/sim_eco scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v || status=1; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	tail -n 40 build/signoff_full.log build/signoff_eco.log; \
 	exit $$status
 
 clean-flow:

@@ -92,7 +92,7 @@ the kernel stopped the base revision's run (``Out of memory: Killed process 644 
 11.6 GB). By then it had judged every check but drc, lvs, routing, ir, goals and record, and
 those six ran again on their own (``signoff run signoff/limonite.toml --only
 drc,lvs,routing,ir,goals,record``, out folder ``build/signoff/full_rest``). The second
-stepping's run was not affected.
+stepping's run was not affected. ``make signoff`` now runs the two one after the other.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,11 @@ capacitance miss in its own estimate, but it has not run on P9's database. The a
 stay open: a diode beside each new gate, placed with the base cells locked and routed again,
 took them from 2 to 1 and no further in three rounds of detailed routing (63 minutes), so
 that loop was taken out again and the script reports such nets.
+
+Figures on record
+-----------------
+
+After the run, ``signoff run ... --record`` ran on each revision's P9 database with every
+check but drc, lvs and mutants, and wrote ``runs/signoff.csv``. In the second stepping's
+recording run, frozen passed (6 of 6 items) with the fill-cell exception taken out of its
+configuration, and only antenna and electrical stayed open, both on the pending list.

@@ -100,6 +100,6 @@ rest on their typical-only Liberty and are estimates.
      - 46% of the core used
      - p9_clean_signoff.rst
 
-``signoff.csv`` holds the main figures of the P6 database, written by ``signoff run
-signoff/limonite.toml --record`` with every check but drc, lvs and mutants. Sign-off's
-record check holds later runs to it.
+``signoff.csv`` holds the main figures of both revisions of run P9, written by ``signoff run
+signoff/NAME.toml --record`` with every check but drc, lvs and mutants. Sign-off's record check
+holds later runs to it.
