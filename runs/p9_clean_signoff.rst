@@ -121,8 +121,10 @@ See the README for the table of targets against results. The checks that failed:
    eco   FAIL  electrical  capacitance: u_scheduler/ctx_subtract[97]$_DFFE_PP_/Q 213.7 fF (at most 107.1), and the base's misses
    eco   FAIL  frozen      frozen.except names that match no change: FILLER_*
 
-The base revision's hold, antenna and port-buffer misses of P6 are gone (their pending rows
-now fail as stale, and are removed).
+The base revision's hold, antenna, port-buffer and clock-slew misses of P6 are gone (their
+pending rows failed as stale, and are removed). Its last six checks, run again alone, passed:
+drc (54 minutes), lvs, routing and ir; goals could not be judged there without the bench's
+figures, and passed in the recording run below.
 
 Causes and what follows
 -----------------------

@@ -15,7 +15,9 @@ record.
 concentrated in the spine between them, met5 power straps (orange)](runs/limonite_routed.png)
 
 **Neither revision is signed off.** Both are routed to GDS and `make signoff` has run once
-from a clean checkout (run P9). The checks that still fail are listed in
+from a clean checkout (run P9). On the base revision every sign-off check passes but
+electrical (slew and capacitance on repeaters that the closure ECO added); the second
+stepping also misses two antenna nets. The checks that still fail are listed in
 [signoff/pending](signoff/pending) with their figures, and the release 1.0 has not been tagged.
 
 ## Targets and results
@@ -41,7 +43,7 @@ drop, are estimates.
 | slew, capacitance | Liberty and 0.75 ns | 47 pins over at ss, worst 3.05 ns (open) | 51 pins, 5 capacitance (open) |
 | antennas | none | clean | 2 nets (open) |
 | clock tree | aims in the plan | clk 3.16 to 3.90 ns at ss (spread 0.74), reg_clk spread 0.13 ns; SRAM pins -0.24 to +0.37 ns from the mean | unchanged |
-| DRC, LVS | clean | DRC_BASE, LVS_BASE | DRC_ECO, LVS_ECO |
+| DRC, LVS | clean | both clean, SRAMs as the kit's black boxes; metal density not checked by sign-off | both clean |
 | power | none set | about 126 mW in the sustained workload at tt (estimate) | 126.2 mW (estimate) |
 | ECO size | at most 300 cells added or moved | | 5 added, 0 moved, 15 nets rerouted |
 
