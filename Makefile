@@ -12,7 +12,7 @@ KLAYOUT_TECH = build/views/sky130hd.lyt
 # copy with the fill layers is named here.
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) KLAYOUT_TECH_FILE=$(CURDIR)/$(KLAYOUT_TECH)
-OPENROAD = openroad -no_splash -exit -threads 8
+OPENROAD = openroad -no_splash -exit -threads 12
 
 .PHONY: views synth floorplan place cts grt route eco final handoff signoff ci ci-flow check-floorplan clean-flow
 
@@ -243,22 +243,27 @@ ci:
 
 # Both revisions, then sign-off and the project's own checks on each routed design.
 # The base revision's sign-off starts once its GDS is written, while the second
-# stepping is built beside it; the second stepping's sign-off follows the base's.
-# Two sign-off runs side by side took 23 GB with their DRC and LVS, and in run P9
-# the machine stopped one of them for memory. The floorplan check runs on the
-# global placement and again on the routed base, whose spares must still be
-# those placed and outside the second stepping's room. The run record's reports
-# follow each sign-off: the worst path of each group and the power by part. Every
-# check runs, and the target fails when any of them fails. SIGNOFF_FLAGS passes
-# --record or --release to both.
+# stepping is built beside it, and the second stepping's sign-off starts as soon
+# as its GDS is written, beside the base's. Each sign-off takes seven of the 15
+# cores; two side by side took 23 GB with their DRC and LVS (run P10), of the
+# machine's 48. The floorplan check runs on the global placement and again on the
+# routed base, whose spares must still be those placed and outside the second
+# stepping's room. The run record's reports follow each sign-off: the worst path
+# of each group and the power by part. Every check runs, and the target fails
+# when any of them fails. SIGNOFF_FLAGS passes --record to both.
 SIGNOFF_FLAGS ?=
 
 signoff: final
 	status=0; \
 	mkdir -p build/signoff; \
+	rm -f build/signoff/second_stepping.status build/signoff/eco.status; \
 	( $(MAKE) --no-print-directory second-stepping > build/signoff/second_stepping.log 2>&1; \
-	  echo $$? > build/signoff/second_stepping.status ) & stepping=$$!; \
-	signoff run signoff/limonite.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	  built=$$?; echo $$built > build/signoff/second_stepping.status; \
+	  if [ $$built = 0 ]; then \
+	    signoff run signoff/limonite_eco.toml -j 7 $(SIGNOFF_FLAGS) --out build/signoff/eco > build/signoff/eco.log 2>&1; \
+	    echo $$? > build/signoff/eco.status; \
+	  fi ) & stepping=$$!; \
+	signoff run signoff/limonite.toml -j 7 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_ODB=$(RESULTS)/5_route.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/clock_report.tcl || status=1; \
@@ -269,13 +274,26 @@ signoff: final
 	wait $$stepping; \
 	tail -n 20 build/signoff/second_stepping.log; \
 	if [ "$$(cat build/signoff/second_stepping.status)" != 0 ]; then echo "signoff: the second stepping did not build"; exit 1; fi; \
-	signoff run signoff/limonite_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	cat build/signoff/eco.log; \
+	[ "$$(cat build/signoff/eco.status)" = 0 ] || status=1; \
 	CLOCK_REPORT_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	PATH_GROUPS_ODB=$(ECO_RESULTS)/6_final.odb PATH_GROUPS_OUT=build/signoff/path_groups_eco PATH_GROUPS_CONFIG=signoff/limonite_eco.toml \
 	  $(OPENROAD) scripts/path_groups.tcl || status=1; \
 	POWER_OUT=build/signoff/eco POWER_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/power_parts.tcl || status=1; \
 	DESIGN_JSON=build/eco/source/design.json FOUR_STATE_WORK=build/four_state_eco scripts/four_state_sim.sh || status=1; \
 	SCAN_SIM_WORK=build/scan/sim_eco scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+# The release bars on both revisions, side by side, after a recording sign-off
+# in the same checkout; nothing may be open.
+.PHONY: release
+release:
+	status=0; \
+	mkdir -p build/signoff; \
+	signoff run signoff/limonite_eco.toml -j 7 --release --out build/signoff/eco_release > build/signoff/eco_release.log 2>&1 & eco=$$!; \
+	signoff run signoff/limonite.toml -j 7 --release --out build/signoff/release || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/eco_release.log; \
 	exit $$status
 
 clean-flow:
