@@ -43,6 +43,8 @@ export SYNTH_ARGS = -noabc
 # file and the north row's read registers, a south band for the south row's,
 # 90 um channels between columns and logic at the west end beside the samples.
 export FLOW_DIR = $(abspath flow)
+# release 1.0's core (um), which the outline keeps (flow/floorplan.tcl)
+export FLOORPLAN_CORE_OUTLINE = 3055.78 1912.16
 export NORTH_BAND_UM = 100
 export SOUTH_BAND_UM = 80
 export SPINE_MINIMUM_UM = 700

@@ -58,11 +58,22 @@ set minimum_height [expr {$::env(NORTH_BAND_UM) + $north_height + $::env(SPINE_M
 set core_width [expr {max(sqrt($core_area * 1.6), $columns_width)}]
 set core_height [expr {max($core_area / $core_width, $minimum_height)}]
 
+# The outline froze with the RTL of release 1.0 (the chip places four copies of
+# the block), so FLOORPLAN_CORE_OUTLINE, the core that this estimate gave then,
+# stands in for it: release 1.1's clock gates took about 12,000 um2 of enable
+# logic out of the netlist, and the estimate alone shrank the die by 0.6%.
+if {[info exists ::env(FLOORPLAN_CORE_OUTLINE)] && [llength $::env(FLOORPLAN_CORE_OUTLINE)] == 2} {
+  puts [format "Limonite floorplan: the estimate gives a core of %.2f x %.2f um; the frozen outline stands" \
+    $core_width $core_height]
+  lassign $::env(FLOORPLAN_CORE_OUTLINE) core_width core_height
+  set utilization [expr {($routed_cells + $macro_area * (1 - $tap_share)) / ($core_width * $core_height) + $tap_share}]
+}
+
 # snap to sites and rows
 set site_width 0.46
 set row_height 2.72
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -74,5 +85,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 
 puts [format "Limonite floorplan: cells %.0f um2, %d flops, scan %.0f um2, routed estimate %.0f um2, macros %.0f um2" \
   $cell_area $flops $scan_growth $routed_cells $macro_area]
-puts [format "Limonite floorplan: core %.2f x %.2f um (%.3f mm2) at %.0f%% utilization" \
+puts [format "Limonite floorplan: core %.2f x %.2f um (%.3f mm2) at %.1f%% utilization" \
   $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {$utilization * 100}]]
