@@ -3,7 +3,7 @@
 export DESIGN_NAME = limonite
 export DESIGN_NICKNAME = limonite
 export PLATFORM = sky130hd
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 export PDK_ROOT ?= /opt/pdk
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -82,6 +82,24 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # The builder's segments keep to the trunk's slew and load (ns, pF). The hook
 # appends the nets to CTS_ARGS.
 export CTS_TAP_SINKS = 400
+# A clock gate's registers beyond this reach (um) get a copy of the gate, each at
+# its group, and a group has at least the given number of registers.
+export CTS_GATE_REACH = 300
+export CTS_GATE_MIN_SINKS = 16
+# Balancing of the subtrees' roots: passes of each phase, the most delay buffers
+# in front of one root, and their cell.
+export CTS_BALANCE_PASSES = 3
+export CTS_DELAY_BUFFERS = 24
+export CTS_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_2
+# A feed more than this reach (um) from its cell gets a line of buffers at most
+# the spacing apart (um), so that no tree net carries a long wire, and a tree net
+# takes at most the given number of such feeds.
+export CTS_FEED_REACH = 80
+export CTS_FEED_SPACING = 300
+export CTS_FEED_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export CTS_FEED_LOADS = 8
+# delay counted for each buffer of a reach line (ns at ss) when feeds are scored
+export CTS_FEED_STAGE = 0.25
 export CTS_TRUNK_BUFFER_DISTANCE = 700
 export CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_TAP_BUFFER = sky130_fd_sc_hd__clkbuf_4

@@ -145,6 +145,114 @@ foreach macro [$block getInsts] {
   }
 }
 
+# Clock gates at their registers
+# Global placement leaves a gate between its enable and its registers, and a bank
+# can spread over much of the core (the stage-move gate clocks registers in every
+# unit that reads a context). The builder's tree below such a gate then spans the
+# core, and no feed point can balance it (run P12: 1.99 ns of spread). Each gate's
+# registers are therefore cut at the median of the longer side until every group
+# fits in CTS_GATE_REACH, each further group gets a copy of the gate with the
+# same enable and test enable, and every gate stands at its group's centroid.
+proc gate_groups {sinks reach} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $reach || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_groups [lrange $sorted 0 $half-1] $reach] [gate_groups [lrange $sorted $half end] $reach]]
+}
+
+# A group of fewer than CTS_GATE_MIN_SINKS registers (an outlier cut off by the
+# median) joins the group whose centroid is nearest, so that no copy of a gate
+# clocks one or two registers.
+proc group_centroid {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+  return [list $x $y]
+}
+
+proc merge_small_groups {groups least} {
+  while {[llength $groups] > 1} {
+    set sizes [lmap group $groups {llength $group}]
+    set smallest [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
+    if {[lindex $sizes $smallest] >= $least} {
+      break
+    }
+    set small [lindex $groups $smallest]
+    set groups [lreplace $groups $smallest $smallest]
+    lassign [group_centroid $small] x y
+    set nearest 0
+    set best ""
+    set index 0
+    foreach group $groups {
+      lassign [group_centroid $group] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    lset groups $nearest [concat [lindex $groups $nearest] $small]
+  }
+  return $groups
+}
+
+set reach [dbu $::env(CTS_GATE_REACH)]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend sinks [list $iterm {*}[iterm_center $iterm]]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set groups [merge_small_groups [gate_groups $sinks $reach] $::env(CTS_GATE_MIN_SINKS)]
+  set stem [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+  set index 0
+  foreach group $groups {
+    set gate $inst
+    if {$index > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] ${stem}_copy_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block ${stem}_copy_${index}_clk]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      global_connect
+      incr copies
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $gate setLocation {*}[outside_macros $x $y]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  if {[llength $groups] > 1} {
+    puts "Clock gate [$inst getName]: [llength $sinks] registers in [llength $groups] groups, [expr {[llength $groups] - 1}] copies"
+  }
+}
+puts "Clock gate copies: $copies"
+
 # Clock gates off the tree
 # A gate is fed once the tree stands, from the point of its own clock's tree whose
 # arrival lets the gate's registers come out at the mean (flow/cts_repair.tcl).

@@ -41,58 +41,6 @@ foreach far $::far_taps {
   lappend ::fed_roots [lrange $far 0 1]
 }
 
-# SRAM clock pins on leaves of their own
-# Joined to a register's leaf net, an SRAM clock pin lengthened that leaf by the
-# way to the macro's pin, and the registers on it were clocked up to 0.8 ns after
-# the mean (run P6). Each pin now gets a copy of its register's leaf driver, fed
-# from the same parent net and placed beside the pin, so the macro is clocked
-# with its register and the register's leaf stays as the tree built it. Behind a
-# clock gate the leaf net itself feeds the copy, a clock buffer. A pin behind a
-# gate of its own has that gate moved beside it, fed the same way.
-source $::env(FLOW_DIR)/macro_pins.tcl
-foreach entry $::sram_clock_pins {
-  lassign $entry macro_name pin register_name gate_name
-  set macro [$block findInst $macro_name]
-  set sram_pin [$macro findITerm $pin]
-  set leaf [[[$block findInst $register_name] findITerm CLK] getNet]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set master [$driver getMaster]
-  set feed [$driver findITerm A]
-  if {$feed eq "NULL" || ![regexp {__clk(buf|inv)_} [$master getName]]} {
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
-    set feed_net $leaf
-  } else {
-    set feed_net [$feed getNet]
-  }
-  if {$gate_name ne ""} {
-    set gate [$block findInst $gate_name]
-    [$gate findITerm CLK] connect $feed_net
-    $gate setLocation {*}[beside_macro_pin $macro $sram_pin [dbu 3]]
-    $gate setPlacementStatus PLACED
-    puts "SRAM clock pin $macro_name/$pin behind $gate_name, fed from [$feed_net getName] beside $register_name"
-    continue
-  }
-  set name "[string map {/ _ . _} $macro_name]_${pin}_clock"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  set output [$buffer findITerm X]
-  if {$output eq "NULL"} {
-    set output [$buffer findITerm Y]
-  }
-  $output connect $net
-  $sram_pin connect $net
-  $buffer setLocation {*}[beside_macro_pin $macro $sram_pin [dbu 3]]
-  $buffer setPlacementStatus PLACED
-  puts "SRAM clock pin $macro_name/$pin on $name ([$master getName]) from [$feed_net getName], beside $register_name"
-}
-
 # Leaves over their load
 # The builder sizes leaves by count and diameter, and a leaf of 20 sinks within
 # 80 um came to 85 fF, 0.16 ns of slew at tt, over sign-off's 0.15 ns. A leaf
@@ -158,16 +106,25 @@ for {set round 1} {$round <= 3} {incr round} {
 # Subtrees fed by arrival
 # The builder balances neither the trees below the taps nor a gated tree against
 # each other, so the root of each subtree (the builder's root buffer below a tap,
-# the first buffer of a spur, a clock gate) is fed from the trunk net whose
-# arrival, plus the delay from the root's clock pin to the mean of its
-# registers, meets the mean of the clock's free registers at the slow corner.
-# Roots hang on the trunk only, never on another root's tree, so that a move
-# shifts no other subtree. A root that comes out early even on the latest
-# trunk net gets one or two clkbuf_4 in front of it (each first counted at
-# 0.25 ns). A far net costs wire and slew, so each micron counts as a
-# picosecond against it.
+# the first buffer of a spur, a clock gate) is fed from the net of its clock's
+# tree whose arrival, plus the delay from the root's clock pin to the mean of its
+# registers, meets the clock's target at the slow corner. A far net costs wire
+# and slew, so each micron counts as a picosecond against it, and a root that
+# comes out early even on the latest net near it gets delay buffers
+# (CTS_DELAY_BUFFER) in front of it, up to CTS_DELAY_BUFFERS.
+# The free subtrees go first, fed from the trunk only, so that a move shifts no
+# other subtree. Their target is the latest of their earliest arrivals and the
+# mean of the free registers, both taken in the first pass: a subtree that comes
+# out late even on the earliest trunk net near it sets the target, and the others
+# are delayed to it. The clock
+# gates follow, fed from the trunk or from any net inside the free subtrees that
+# drives no register: a gate's clock pin adds a few femtofarads there, and those
+# nets offer every arrival between the tap and the leaves near each gate.
 proc clock_arrival {pin} {
   set path [sta::vertex_worst_arrival_path [lindex [[get_pins $pin] vertices] 0] max]
+  if {$path eq "NULL"} {
+    error "clock tree: no arrival at $pin"
+  }
   return [expr {[$path arrival] * 1e9}]
 }
 
@@ -217,8 +174,15 @@ proc tree_below {net} {
 
 # The builder may copy a gate whose registers lie far apart. A copy keeps the
 # enable and takes its clock from the gate that it was copied from.
+set listed {}
+foreach entry $::fed_roots {
+  dict set listed [lindex $entry 0] 1
+}
+foreach entry $::sram_clock_pins {
+  dict set listed [lindex $entry 3] 1
+}
 foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+  if {![is_clock_gate $inst] || [[$inst findITerm CLK] getNet] ne "NULL" || [dict exists $listed [$inst getName]]} {
     continue
   }
   set enable [[$inst findITerm GATE] getNet]
@@ -240,7 +204,7 @@ proc delay_stem {root_name} {
 }
 
 # The delay buffers in front of a root, nearest first, and the cell that is fed
-# from the trunk: the last of them, or the root itself.
+# from the tree: the last of them, or the root itself.
 proc delay_chain {root} {
   set chain {}
   set cell $root
@@ -260,36 +224,160 @@ proc feeding_root {root} {
   return [expr {[llength $chain] ? [lindex $chain end] : $root}]
 }
 
-# trunk nets near a root, with their distance from its clock pin
-proc trunk_candidates {root trunk} {
+# candidate nets near a root, with their distance from its feeding clock pin in
+# um and, once the tree is timed, their driver's arrival; a timed choice leaves out
+# the nets that carry their share of feeds already
+# Within a pass, each net's pin places, feed count and driver arrival are read once
+# (::net_facts, emptied at the start of each pass) and its feed count follows the
+# feeds that the pass adds.
+set ::net_facts {}
+proc net_facts {net timed} {
+  set name [$net getName]
+  if {![dict exists $::net_facts $name]} {
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points {*}[iterm_center $iterm]
+    }
+    set driver [$net getFirstOutput]
+    set arrival 0
+    if {$timed} {
+      set arrival [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    }
+    dict set ::net_facts $name [list $points [extra_loads $net] $arrival]
+  }
+  return [dict get $::net_facts $name]
+}
+
+proc count_feed {net} {
+  set name [$net getName]
+  if {[dict exists $::net_facts $name]} {
+    set facts [dict get $::net_facts $name]
+    lset facts 1 [expr {[lindex $facts 1] + 1}]
+    dict set ::net_facts $name $facts
+  }
+}
+
+proc feed_candidates {root nets {timed 1}} {
   lassign [iterm_center [clock_input [feeding_root $root]]] root_x root_y
   set candidates {}
-  foreach net $trunk {
-    set driver ""
+  foreach net $nets {
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [net_facts $net $timed] points loads arrival
+    if {$timed && $loads >= $::env(CTS_FEED_LOADS)} {
+      continue
+    }
+    # the root's own clock pin on its present feed does not count
     set distance ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-      lassign [iterm_center $iterm] x y
+    foreach {x y} $points {
       set gap [expr {abs($x - $root_x) + abs($y - $root_y)}]
-      if {$distance eq "" || $gap < $distance} {
+      if {$gap > 0 && ($distance eq "" || $gap < $distance)} {
         set distance $gap
       }
     }
-    if {$driver ne ""} {
-      lappend candidates [list $net [um $distance] $driver]
+    if {$distance eq ""} {
+      continue
     }
+    lappend candidates [list $net [um $distance] $arrival]
+  }
+  if {!$timed} {
+    set ::net_facts {}
   }
   return $candidates
 }
 
-# The trunk is the clock's tree above the roots.
-set roots {}
-foreach entry $::fed_roots {
-  dict set roots [lindex $entry 0] 1
+# Loads that the steps below hang on a net of the tree: a subtree's root or the
+# first of its delay buffers or reach line, a port register's leaf, an SRAM pin's
+# copy or gate. Each brings a pin and up to CTS_FEED_REACH of wire, so a net takes
+# at most CTS_FEED_LOADS of them: more on one net of the builder's gave it 0.97 ns
+# of slew at ss in a trial.
+proc extra_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::root_names [$inst getName]] || [is_clock_gate $inst] \
+      || [regexp {_(delay|reach)_1$|_port$|_clock$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
-proc trunk_nets {source roots} {
+
+# The delay that a reach line adds over a distance in um, as the scores count it.
+proc line_delay {distance} {
+  if {$distance <= $::env(CTS_FEED_REACH)} {
+    return 0
+  }
+  return [expr {ceil($distance / $::env(CTS_FEED_SPACING)) * $::env(CTS_FEED_STAGE)}]
+}
+
+# A feed far from the cell that it clocks would load its net with a long wire and
+# slow every leaf on it (an SRAM pin's gate 1.6 mm from its feed net gave that net
+# 1.25 ns of slew in a trial). A feed beyond CTS_FEED_REACH um therefore reaches
+# the cell through a line of CTS_FEED_BUFFER: the first beside the feed net's
+# nearest pin, the others at most CTS_FEED_SPACING um apart on the way. Returns
+# the net that feeds the cell at (x, y).
+proc reach_line {net x y stem} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [iterm_center $iterm] px py
+    set gap [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $gap < $best} {
+      lassign [list $gap $px $py] best from_x from_y
+    }
+  }
+  if {$best eq "" || $best <= [dbu $::env(CTS_FEED_REACH)]} {
+    return $net
+  }
+  set count [expr {int(ceil(double($best) / [dbu $::env(CTS_FEED_SPACING)]))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    lassign [point_along $from_x $from_y $x $y [expr {$best * ($step - 1) / $count}]] bx by
+    set net [add_buffer ${stem}_reach_$step $::env(CTS_FEED_BUFFER) $net $bx $by]
+  }
+  return $net
+}
+
+# The delay buffers in front of a root and, with the second argument set, the
+# reach line in front of them go, and the root is off the tree.
+proc clear_feed {root with_line} {
+  set stem [delay_stem [$root getName]]
+  set cells {}
+  set cell $root
+  while {[[clock_input $cell] getNet] ne "NULL"} {
+    set driver [[[clock_input $cell] getNet] getFirstOutput]
+    if {$driver eq "NULL" || !([string match "${stem}_delay_*" [[$driver getInst] getName]] \
+      || ($with_line && [string match "${stem}_reach_*" [[$driver getInst] getName]]))} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend cells $cell
+  }
+  set input [clock_input $root]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  foreach cell $cells {
+    odb::dbNet_destroy [[$cell getFirstOutput] getNet]
+    odb::dbInst_destroy $cell
+  }
+}
+
+# A net that a delay buffer or a reach line drives belongs to one root's feed.
+proc own_feed_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [regexp {_(delay|reach)_[0-9]+$} [[$driver getInst] getName]]}]
+}
+
+# The trunk is the clock's tree above the roots.
+set ::root_names {}
+foreach entry $::fed_roots {
+  dict set ::root_names [lindex $entry 0] 1
+}
+proc trunk_nets {source} {
   set nets {}
   set queue [list $source]
   while {[llength $queue]} {
@@ -298,8 +386,9 @@ proc trunk_nets {source roots} {
     lappend nets $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![dict exists $roots [$inst getName]] && ![string match *_delay_* [$inst getName]] \
-        && [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      if {[$iterm isInputSignal] && ![dict exists $::root_names [$inst getName]] && ![regexp {_(delay|reach)_[0-9]+$} [$inst getName]] \
+        && [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] && [$inst getFirstOutput] ne "NULL" \
+        && [[$inst getFirstOutput] getNet] ne "NULL"} {
         lappend queue [[$inst getFirstOutput] getNet]
       }
     }
@@ -307,108 +396,216 @@ proc trunk_nets {source roots} {
   return $nets
 }
 
+# Nets of the free tree that drive no register and no macro, and are no delay
+# buffer's own: the feeds open to a clock gate.
+proc free_internal_nets {source} {
+  set found {}
+  foreach net [lindex [tree_below $source] 0] {
+    if {[$net getFirstOutput] eq "NULL" || [own_feed_net $net]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        if {[$inst isBlock] || [is_register $inst]} {
+          set loads 0
+          break
+        }
+        incr loads
+      }
+    }
+    if {$loads} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # A root that is off the tree goes on the nearest trunk net first.
-set unfed {}
+set ::unfed_roots {}
 foreach entry $::fed_roots {
   lassign $entry root_name source_name
   set root [$block findInst $root_name]
   if {[[clock_input $root] getNet] eq "NULL"} {
-    set trunk [trunk_nets [$block findNet $source_name] $roots]
-    [clock_input $root] connect [lindex [lsort -real -index 1 [trunk_candidates $root $trunk]] 0 0]
-    lappend unfed $root_name
+    set candidates [feed_candidates $root [trunk_nets [$block findNet $source_name]] 0]
+    [clock_input $root] connect [lindex [lsort -real -index 1 $candidates] 0 0]
+    lappend ::unfed_roots $root_name
   }
 }
 set_propagated_clock [all_clocks]
 
-# Each pass moves the roots that are more than 0.1 ns off the mean (and in the
-# first pass the gates that were off the tree), at most three passes. From the
-# second pass on, a delay buffer counts with the mean delay that those of the
-# pass before gave.
-set stage 0.25
-for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set delays {}
-  foreach entry $::fed_roots {
-    set root [$block findInst [lindex $entry 0]]
-    set chain [delay_chain $root]
-    if {[llength $chain]} {
-      lappend delays [expr {([clock_arrival "[$root getName]/[[[clock_input $root] getMTerm] getName]"] \
-        - [clock_arrival "[[lindex $chain end] getName]/A"]) / [llength $chain]}]
+# One phase: passes that move every root of the list more than 0.05 ns off its
+# clock's target (and in the first pass the roots that were off the tree). From
+# the second pass on, a delay buffer counts with the mean delay that those in
+# front of the roots gave in the pass before. The gates' phase takes the targets
+# that the free subtrees' phase returns.
+set ::delay_stage 0.25
+proc balance_roots {entries gates {fixed {}}} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set ::net_facts {}
+    set delays {}
+    foreach entry $::fed_roots {
+      set root [$block findInst [lindex $entry 0]]
+      set chain [delay_chain $root]
+      if {[llength $chain]} {
+        lappend delays [expr {([clock_arrival "[$root getName]/[[[clock_input $root] getMTerm] getName]"] \
+          - [clock_arrival "[[lindex $chain end] getName]/A"]) / [llength $chain]}]
+      }
     }
-  }
-  if {[llength $delays]} {
-    set stage [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-  }
-  set free_means {}
-  set moved 0
-  foreach entry $::fed_roots {
-    lassign $entry root_name source_name
-    set source [$block findNet $source_name]
-    if {![dict exists $free_means $source_name]} {
-      dict set free_means $source_name [mean_arrival [lindex [tree_below $source] 1]]
+    if {[llength $delays]} {
+      set ::delay_stage [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     }
-    set root [$block findInst $root_name]
-    set registers [lindex [tree_below [[$root getFirstOutput] getNet]] 1]
-    if {![llength $registers]} {
-      continue
-    }
-    set feeder [feeding_root $root]
-    set input_arrival [clock_arrival "[$feeder getName]/[[[clock_input $feeder] getMTerm] getName]"]
-    set through [expr {[mean_arrival $registers] - $input_arrival}]
-    set offset [expr {$through + $input_arrival - [dict get $free_means $source_name]}]
-    if {abs($offset) < 0.1 && !($pass == 1 && $root_name in $unfed)} {
-      continue
-    }
-    set through [expr {$through - [llength [delay_chain $root]] * $stage}]
+    set stage $::delay_stage
 
-    # the feed that meets the mean, with up to two delay buffers
-    set target [expr {[dict get $free_means $source_name] - $through}]
-    set best ""
-    foreach candidate [trunk_candidates $root [trunk_nets $source $roots]] {
-      lassign $candidate net distance driver
-      set arrival [clock_arrival $driver]
-      foreach delay {0 1 2} {
-        set score [expr {abs($arrival + $delay * $stage - $target) + $distance * 1e-3}]
-        if {$best eq "" || $score < $best_score} {
-          set best [list $net $distance $delay]
-          set best_score $score
+    # each root's registers, the delay from its bare clock pin to their mean, and
+    # its candidate feeds
+    set roots {}
+    set nets {}
+    foreach entry $entries {
+      lassign $entry root_name source_name
+      set source [$block findNet $source_name]
+      if {![dict exists $nets $source_name]} {
+        set own [trunk_nets $source]
+        if {$gates} {
+          set own [lsort -unique [concat $own [free_internal_nets $source]]]
+        }
+        dict set nets $source_name $own
+        dict set ::free_means $source_name [mean_arrival [lindex [tree_below $source] 1]]
+      }
+      set root [$block findInst $root_name]
+      set registers [lindex [tree_below [[$root getFirstOutput] getNet]] 1]
+      if {![llength $registers]} {
+        continue
+      }
+      set input_arrival [clock_arrival "[$root getName]/[[[clock_input $root] getMTerm] getName]"]
+      set mean [mean_arrival $registers]
+      set through [expr {$mean - $input_arrival}]
+      # each root's own delay for each of its delay buffers, read before any move
+      # of the pass, since a reading after a move would time the tree again
+      set chain [delay_chain $root]
+      set own_stage ""
+      if {[llength $chain]} {
+        set own_stage [expr {($input_arrival - [clock_arrival "[[lindex $chain end] getName]/A"]) / [llength $chain]}]
+      }
+      dict set roots $root_name [list $source_name $registers $mean $through \
+        [feed_candidates $root [dict get $nets $source_name]] $own_stage]
+    }
+
+    # targets: for the free subtrees, the latest of the free mean and of the
+    # earliest arrivals of the subtrees of 32 registers or more
+    if {[llength $fixed]} {
+      set targets $fixed
+    } elseif {$pass == 1} {
+      set targets $::free_means
+      dict for {root_name data} $roots {
+        lassign $data source_name registers mean through candidates own_stage
+        if {[llength $registers] < 32} {
+          continue
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap candidate $candidates {expr {[lindex $candidate 2] \
+          + [line_delay [lindex $candidate 1]] + [lindex $candidate 1] * 1e-3}}]]
+        if {$earliest + $through > [dict get $targets $source_name]} {
+          dict set targets $source_name [expr {$earliest + $through}]
         }
       }
     }
-    lassign $best net distance delay
 
-    set input [clock_input $root]
-    foreach cell [delay_chain $root] {
-      odb::dbNet_destroy [[$cell getFirstOutput] getNet]
-      odb::dbInst_destroy $cell
+    set moved 0
+    dict for {root_name data} $roots {
+      lassign $data source_name registers mean through candidates own_stage
+      set target [dict get $targets $source_name]
+      set offset [expr {$mean - $target}]
+      if {abs($offset) < 0.05 && !($pass == 1 && $root_name in $::unfed_roots)} {
+        continue
+      }
+      # A root behind delay buffers first keeps its feed and mends their count
+      # by its own chain's delay per buffer; it takes another feed only when
+      # the count would leave the range.
+      set root [$block findInst $root_name]
+      set input [clock_input $root]
+      set chain [delay_chain $root]
+      set best ""
+      if {[llength $chain]} {
+        set feed [[[lindex $chain end] findITerm A] getNet]
+        set count [expr {[llength $chain] - round($offset / max($own_stage, 0.02))}]
+        if {$count >= 1 && $count <= $::env(CTS_DELAY_BUFFERS)} {
+          set best [list $feed 0 $count]
+        }
+      }
+      if {$best eq ""} {
+        foreach candidate $candidates {
+          lassign $candidate net distance arrival
+          for {set delay 0} {$delay <= $::env(CTS_DELAY_BUFFERS)} {incr delay} {
+            set score [expr {abs($arrival + [line_delay $distance] + $through + $delay * $stage - $target) + $distance * 1e-3}]
+            if {$best eq "" || $score < $best_score} {
+              set best [list $net $distance $delay]
+              set best_score $score
+            }
+          }
+        }
+      }
+      lassign $best net distance delay
+      set shown [$net getName]
+      if {[llength $chain] && $net eq $feed} {
+        clear_feed $root 0
+      } else {
+        clear_feed $root 1
+        count_feed $net
+        set net [reach_line $net {*}[iterm_center $input] [delay_stem $root_name]]
+      }
+      for {set step 1} {$step <= $delay} {incr step} {
+        set net [add_buffer [delay_stem $root_name]_delay_$step $::env(CTS_DELAY_BUFFER) $net {*}[iterm_center $input]]
+      }
+      $input connect $net
+      incr moved
+      puts [format "Subtree %s, pass %d: %d registers at %+.3f ns from the target, fed from %s %.0f um away through %d delay buffers" \
+        $root_name $pass [llength $registers] $offset $shown $distance $delay]
     }
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
+    if {!$moved} {
+      break
     }
-    for {set step 1} {$step <= $delay} {incr step} {
-      set net [add_buffer [delay_stem $root_name]_delay_$step sky130_fd_sc_hd__clkbuf_4 $net {*}[iterm_center $input]]
-    }
-    $input connect $net
-    incr moved
-    puts [format "Subtree %s, pass %d: %d registers at %+.3f ns from the mean, fed from %s %.0f um away through %d delay buffers" \
-      $root_name $pass [llength $registers] $offset [[lindex $best 0] getName] $distance $delay]
   }
-  if {!$moved} {
-    break
+  return $targets
+}
+
+set free_entries {}
+set gate_entries {}
+foreach entry $::fed_roots {
+  if {[is_clock_gate [$block findInst [lindex $entry 0]]]} {
+    lappend gate_entries $entry
+  } else {
+    lappend free_entries $entry
   }
 }
+# The gates' feeds and their wires load the nets inside the free subtrees, so
+# both phases run a second time with the same targets.
+set ::free_means {}
+set targets [balance_roots $free_entries 0]
+dict for {name target} $targets {
+  puts [format "Clock target %s: %.3f ns at the slow corner" $name $target]
+}
+balance_roots $gate_entries 1 $targets
+balance_roots $free_entries 0 $targets
+balance_roots $gate_entries 1 $targets
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+set offsets {}
 foreach entry $::fed_roots {
   lassign $entry root_name source_name
   set registers [lindex [tree_below [[[$block findInst $root_name] getFirstOutput] getNet]] 1]
   if {[llength $registers]} {
-    puts [format "Subtree %s: %d registers at %+.3f ns from the free mean" \
-      $root_name [llength $registers] [expr {[mean_arrival $registers] - [dict get $free_means $source_name]}]]
+    set offset [expr {[mean_arrival $registers] - [dict get $targets $source_name]}]
+    lappend offsets $offset
+    puts [format "Subtree %s: %d registers at %+.3f ns from the target" $root_name [llength $registers] $offset]
   }
 }
+puts [format "Subtrees: %d, from %+.3f to %+.3f ns off the target" [llength $offsets] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # Registers at the ports
 # Port budgets count from the mean arrival of the clock's registers, so a
@@ -529,6 +726,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lassign [iterm_center $clock_pin] register_x register_y
     set best ""
     foreach net [internal_nets [lindex [tree_below $domain] 0]] {
+      if {[own_feed_net $net] || [extra_loads $net] >= $::env(CTS_FEED_LOADS)} {
+        continue
+      }
       set distance ""
       foreach iterm [$net getITerms] {
         lassign [iterm_center $iterm] x y
@@ -538,25 +738,28 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         }
       }
       set driver [$net getFirstOutput]
-      set score [expr {abs([clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] - $target) + [um $distance] * 1e-3}]
+      set score [expr {abs([clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] + [line_delay [um $distance]] - $target) \
+        + [um $distance] * 1e-3}]
       if {$best eq "" || $score < $best_score} {
         set best $net
         set best_score $score
       }
     }
+    set shown [$best getName]
     if {$pass == 1} {
       set name [string map {/ _ . _ \\ {} [ _ ] _ $ _} [$register getName]]_port
-      set leaf [add_buffer $name sky130_fd_sc_hd__clkbuf_4 $best {*}[$register getLocation]]
+      set leaf [add_buffer $name sky130_fd_sc_hd__clkbuf_4 [reach_line $best {*}[$register getLocation] $name] \
+        {*}[$register getLocation]]
       $clock_pin disconnect
       $clock_pin connect $leaf
       dict set port_leaves [$register getName] $name
     } else {
-      set input [[$block findInst [dict get $port_leaves [$register getName]]] findITerm A]
-      $input disconnect
-      $input connect $best
+      set leaf [$block findInst [dict get $port_leaves [$register getName]]]
+      clear_feed $leaf 1
+      [$leaf findITerm A] connect [reach_line $best {*}[$register getLocation] [$leaf getName]]
     }
     puts [format "Port register %s, pass %d: %+.3f ns from the mean, leaf fed from %s" \
-      [$register getName] $pass $offset [$best getName]]
+      [$register getName] $pass $offset $shown]
   }
 }
 estimate_parasitics -placement
@@ -568,6 +771,96 @@ dict for {name leaf} $port_leaves {
 }
 puts [format "Port registers on leaves of their own: %d, from %+.3f to %+.3f ns off the mean" [dict size $port_leaves] \
   [tcl::mathfunc::min 0 {*}$offsets] [tcl::mathfunc::max 0 {*}$offsets]]
+
+# SRAM clock pins on leaves of their own
+# Joined to a register's leaf net, an SRAM clock pin lengthened that leaf by the
+# way to the macro's pin, and the registers on it were clocked up to 0.8 ns after
+# the mean (run P6). Each pin therefore gets a copy of its register's leaf driver
+# placed beside the pin, so the macro is clocked with its register and the
+# register's leaf stays as the tree built it. The copy is fed from the net of the
+# register's own tree (below any gate) whose arrival is nearest that of the leaf
+# driver's own feed, each micron away counting as a picosecond, and over a reach
+# line where that net is far: the register nearest a port-1 pin can stand 1.6 mm
+# away. Behind a clock gate the leaf net itself feeds the copy, a clock buffer. A
+# pin behind a gate of its own has that gate moved beside it, fed the same way.
+source $::env(FLOW_DIR)/macro_pins.tcl
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [iterm_center $iterm] px py
+    set gap [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return [um $best]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $::sram_clock_pins {
+  lassign $entry macro_name pin register_name gate_name
+  set macro [$block findInst $macro_name]
+  set sram_pin [$macro findITerm $pin]
+  set leaf [[[$block findInst $register_name] findITerm CLK] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  set master [$driver getMaster]
+  set feed [$driver findITerm A]
+  if {$feed eq "NULL" || ![regexp {__clk(buf|inv)_} [$master getName]]} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    set feed_net $leaf
+  } else {
+    set feed_net [$feed getNet]
+  }
+  lassign [beside_macro_pin $macro $sram_pin [dbu 3]] pin_x pin_y
+  set best $feed_net
+  set distance [net_distance $feed_net $pin_x $pin_y]
+  set best_score [expr {[line_delay $distance] + $distance * 1e-3 + ([extra_loads $feed_net] >= $::env(CTS_FEED_LOADS) ? 1e3 : 0)}]
+  if {$feed_net ne $leaf} {
+    set output [$feed_net getFirstOutput]
+    set target [clock_arrival "[[$output getInst] getName]/[[$output getMTerm] getName]"]
+    set domain [lindex [clock_roots $feed_net] 0]
+    foreach net [internal_nets [lindex [tree_below $domain] 0]] {
+      if {[own_feed_net $net] || [extra_loads $net] >= $::env(CTS_FEED_LOADS)} {
+        continue
+      }
+      set output [$net getFirstOutput]
+      set distance [net_distance $net $pin_x $pin_y]
+      set score [expr {abs([clock_arrival "[[$output getInst] getName]/[[$output getMTerm] getName]"] + [line_delay $distance] - $target) \
+        + $distance * 1e-3}]
+      if {$score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+  }
+  set name "[string map {/ _ . _} $macro_name]_${pin}_clock"
+  set distance [net_distance $best $pin_x $pin_y]
+  set feed_net [reach_line $best $pin_x $pin_y $name]
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $feed_net
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "SRAM clock pin %s/%s behind %s, fed from %s %.0f um away, beside %s" \
+      $macro_name $pin $gate_name [$best getName] $distance $register_name]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  set output [$buffer findITerm X]
+  if {$output eq "NULL"} {
+    set output [$buffer findITerm Y]
+  }
+  $output connect $net
+  $sram_pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock pin %s/%s on %s (%s) from %s %.0f um away, beside %s" \
+    $macro_name $pin $name [$master getName] [$best getName] $distance $register_name]
+}
 
 # Registers on trunk nets
 # The tree builder can hang a register on a branch net among the leaf buffers,
@@ -609,6 +902,36 @@ foreach net [$block getNets] {
   }
 }
 puts "Registers moved off branch nets: $moved_sinks"
+
+# Clock buffers left driving nothing (a leaf whose registers all went to leaves of
+# their own) draw power for no sink: they go, in rounds up the tree.
+set removed 0
+for {set round 0} {$round < 10} {incr round} {
+  set empty {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$driver ne "NULL" && !$loads && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+      lappend empty $net
+    }
+  }
+  if {![llength $empty]} {
+    break
+  }
+  foreach net $empty {
+    set buffer [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $buffer
+    incr removed
+  }
+}
+puts "Clock buffers that drove nothing, removed: $removed"
 
 global_connect
 estimate_parasitics -placement
