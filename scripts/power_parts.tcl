@@ -149,6 +149,13 @@ foreach clock {clk reg_clk} {
       set pins [expr {$pins + $capacitance}]
     }
     set total [expr {$wire + $pins}]
+
+    # a tree buffer whose net reaches no load: its internal power only
+    if {$total <= 0 && ![llength $loads]} {
+      dict incr counts "$clock driver of an empty net"
+      add "wire switching" $switching
+      continue
+    }
     if {$total <= 0} {
       puts "power_parts: FAIL [$net getName] has no capacitance"
       exit 1
