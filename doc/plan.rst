@@ -507,13 +507,16 @@ Clock trees
 -----------
 
 The ``clk`` tree is designed from the floorplan, and the tree builder only grows the small
-trees at its ends. It clocks about 5,800 registers, 970 of them behind four clock gates,
-and the 16 SRAM clock pins. Nearly all of the registers sit in the spine, a band about
-2.3 mm long and 0.8 mm high between the two macro rows. About 160 read registers stand
-beyond the rows, along the macros' far edges. The ``clk`` pin is on the west edge at the
-height of the spine. The tree has four parts: a trunk from the pin, a balanced tree of cuts
-that reaches sixteen taps spread over the spine, a spur to each group of registers beyond
-the rows, and below each tap, spur and gate a small tree with leaves sized by their load.
+trees at its ends. It clocks about 5,800 registers, about 3,900 of them behind 53 clock
+gates, and the 14 SRAM clock pins that are used (the survivors' port 1 has no clock). Nearly
+all of the registers sit in the spine, a band about 2.3 mm long and 0.8 mm high between the
+two macro rows. A few dozen read registers stand beyond the rows, along the macros' far
+edges. The ``clk`` pin is on the west edge at the height of the spine. The tree has five
+parts: a trunk from the pin, a balanced tree of cuts that reaches eight taps spread over the
+spine, a spur to each group of free registers beyond the rows, a copy of each clock gate at
+each group of its registers, and below each tap, spur and gate a small tree with leaves
+sized by their load. Each of those subtrees is then fed from the point of the tree whose
+arrival brings its registers to one target.
 
 ``reg_clk`` drives the 374 registers of the register file in the north band. The tree
 builder grows its tree from the port, and a ``clkbuf_16`` beside the pin drives it.
@@ -521,19 +524,20 @@ builder grows its tree from the port, and a ``clkbuf_16`` beside the pin drives 
 Trunk and taps
 ~~~~~~~~~~~~~~
 
-The registers of the spine are cut in two at the median of the longer side of their
-bounding box, and each half again, until a group holds at most 400 (four times over for
-about 4,670), so each of the sixteen taps holds the same number of sinks (about 290). The
-first cuts therefore split the spine from west to east, and later ones split it north from
-south where a group has become square. Each tap stands at the centroid of its sinks. Going
-back up, the buffer that drives two branches stands on the path between them at the point
-where the wire from it down to the taps is equally long on both sides. Every path from the
-pin to a tap then has the same length of wire and crosses the same number of buffers, which
-is the property that an H-tree gives a uniform array. We chose this over a fishbone for the
-spine's outline. A fishbone fed from the west pin would reach its eastern ribs through
-2.3 mm more trunk than its western ones, and fed from its middle it turns into the first
-level of an H-tree anyway. Cutting by count, rather than by a fixed grid, also gives every
-tap the same load, so the trees below the taps come out alike.
+The trunk serves the free registers, those behind no gate: about 2,000 in the spine once
+the gated ones have gone to their gates. They are cut in two at the median of the longer
+side of their bounding box, and each half again, until a group holds at most 400, so each
+of the eight taps holds the same number of sinks (about 250). The first cuts therefore split
+the spine from west to east, and later ones split it north from south where a group has
+become square. Each tap stands at the centroid of its sinks. Going back up, the buffer that
+drives two branches stands on the path between them at the point where the wire from it
+down to the taps is equally long on both sides. Every path from the pin to a tap then has
+the same length of wire and crosses the same number of buffers, which is the property that
+an H-tree gives a uniform array. We chose this over a fishbone for the spine's outline. A
+fishbone fed from the west pin would reach its eastern ribs through 2.3 mm more trunk than
+its western ones, and fed from its middle it turns into the first level of an H-tree
+anyway. Cutting by count, rather than by a fixed grid, also gives every tap the same load,
+so the trees below the taps come out alike.
 
 The trunk starts at a ``clkbuf_16`` beside the pin. Every buffer of the trunk is a
 ``clkbuf_16``, and a branch longer than 700 um gets repeaters. A 700 um branch of met3 is
@@ -553,58 +557,92 @@ Registers beyond the macro rows
 
 A tap of the spine that also held read registers at a macro's far edge would stretch the
 builder's tree around the macro, 400 um and more, and slow every register of the tap (by
-up to 0.6 ns in the first trial). The registers beyond the rows are therefore grouped by
-the nearest macro, 24 to 32 of them at each, and each group gets a spur: a ``clkbuf_16``
-beside the nearest tap of the spine, repeaters at most 700 um apart, and a tap at the
-group's centroid, below which the builder grows the group's tree. A register alone at its
-macro joins the nearest group of its row.
+up to 0.6 ns in the first trial). The free registers beyond the rows are therefore grouped by
+the nearest macro, and each group gets a spur: a ``clkbuf_16`` beside the nearest tap of the
+spine, repeaters at most 700 um apart, and a tap at the group's centroid, below which the
+builder grows the group's tree. A register alone at its macro joins the nearest group of its
+row. The read registers behind gates go with their gates (below).
+
+Clock gates
+~~~~~~~~~~~
+
+Global placement puts a gate between its enable's logic and its registers, and a gated bank
+can spread over much of the core: the stage-move gate clocks 807 registers in every unit
+that reads a context, and the slot-start gate 114 across the spine. The builder's tree below
+such a gate spans the core and cannot be balanced as one against the taps (run P12: 1.99 ns
+of spread). Each gate's registers are therefore cut at the median of the longer side until
+every group fits in 300 um, a group of fewer than 16 registers joins the group whose
+centroid is nearest, and each group after the first gets a copy of the gate: the same cell
+with the same enable and test enable, placed at the group's centroid, where the original
+gate goes too. The registers behind a copy are clocked on the same cycles as before, since
+each copy samples the same enable on the same clock. A gate that stands alone at an SRAM
+clock pin is left whole (see below). In run P14, 31 copies were made, 12 of them for the
+stage-move gate.
 
 Leaves
 ~~~~~~
 
-Below each tap the tree builder clusters the registers into leaves of up to 20 sinks within
-80 um and joins them with a small H-tree of ``clkbuf_4`` and ``clkbuf_8``. A leaf is sized by
-its capacitance, and its driver is a ``clkbuf_8``. Sign-off allows 0.15 ns of clock slew at
-tt, which a ``clkbuf_8`` gives at about 80 fF, so a leaf may carry 70 fF: twenty clock pins of
-about 1.9 fF and the wire among them. The builder counts sinks and diameter only, and 54 of
-its leaves came to more than 70 fF (up to 87 fF), so each such leaf is cut in two at the
-median of its longer side once the tree stands, and the half farther from the driver gets
-a copy of the driver at its centroid. A ``clkbuf_16`` drives the same slew at 130 fF but
-takes twice the internal energy for each cycle, and the internal energy of release 1.0's
-800 ``clkbuf_16`` leaves and branches was most of its clock power. A ``clkbuf_4`` with ten sinks costs about
-the same for each sink as a ``clkbuf_8`` with twenty, but needs twice as many leaves and
-more tree above them. The builder characterizes its wire segments up to the Liberty limits
-by default (1.5 ns), which let one ``clkbuf_8`` drive 370 fF of branches in the first trial,
-so its segments are held to the trunk's 0.3 ns and 0.15 pF. It adds no dummy loads.
+Below each tap, spur and gate the tree builder clusters the registers into leaves of up to
+20 sinks within 80 um and joins them with a small H-tree of ``clkbuf_4`` and ``clkbuf_8``. A
+leaf is sized by its capacitance, and its driver is a ``clkbuf_8``. Sign-off allows 0.15 ns
+of clock slew at tt, which a ``clkbuf_8`` gives at about 80 fF, so a leaf may carry 70 fF:
+twenty clock pins of about 1.9 fF and the wire among them. The builder counts sinks and
+diameter only, and some of its leaves come to more than 70 fF (54 on release 1.0's
+placement, up to 87 fF), so each such leaf is cut in two at the median of its longer side
+once the tree stands, and the half farther from the driver gets a copy of the driver at its
+centroid. A ``clkbuf_16`` drives the same slew at 130 fF but takes twice the internal energy
+for each cycle, and the internal energy of release 1.0's 800 ``clkbuf_16`` leaves and
+branches was most of its clock power. A ``clkbuf_4`` with ten sinks costs about the same for
+each sink as a ``clkbuf_8`` with twenty, but needs twice as many leaves and more tree above
+them. The builder characterizes its wire segments up to the Liberty limits by default
+(1.5 ns), which let one ``clkbuf_8`` drive 370 fF of branches in the first trial, so its
+segments are held to the trunk's 0.3 ns and 0.15 pF. It adds no dummy loads.
+
+Balance of the subtrees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder balances neither the gated trees nor the trees below the taps and spurs against
+each other. Once the tree stands, each subtree's root (the builder's root below a tap, the
+first buffer of a spur, a clock gate or copy) is fed from the net of its clock's tree whose
+arrival, plus the delay from the root's clock pin to the mean of its registers, meets the
+clock's target at ss. The free subtrees go first, fed from the trunk only, so that a move
+shifts no other subtree. Their target is the later of the free registers' mean and of the
+earliest arrival that each subtree of 32 registers or more can reach, both taken once, so a
+subtree that comes out late even on the earliest trunk net near it sets the target and the
+others are delayed to it. The gates follow, fed from the trunk or from any net inside the
+free subtrees that drives no register: those nets offer every arrival between the tap and
+the leaves near each gate. A root that comes out early even on the latest net near it gets
+a chain of ``clkbuf_2`` in front of it (about 0.13 ns each at ss, up to 24). Each micron to a
+net counts as 1 ps against it. A pass moves every root more than 0.05 ns off the target, and
+a root that already has delay buffers first keeps its feed and mends their count by its own
+chain's delay for each buffer. Each phase has three passes, and both phases run a second
+time with the same target, since the gates' feeds load the nets inside the free subtrees.
+The gates are found by their cell, so the step serves any number of them.
+
+Feeds
+~~~~~
+
+A feed far from the cell that it clocks loads its net with a long wire: in a trial, an SRAM
+pin's gate hung 1.6 mm from its feed net gave that net 1.25 ns of slew at ss. A feed more
+than 80 um from its cell (a subtree's root, a port register's leaf, an SRAM pin's copy or
+gate) therefore reaches it through a line of ``clkbuf_8`` at most 300 um apart, the first
+beside the feed net's nearest pin, and the scores count 0.25 ns for each buffer of such a
+line. A net of the tree takes at most eight such feeds.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
 The tree builder would give the macros a tree of their own, ahead of the registers that
 they exchange data with. Each SRAM clock pin therefore leaves the tree before the build. Once
-the tree stands, it gets a leaf of its own: a copy of the leaf driver of the nearest
-register on its port, fed from that leaf's parent net and placed beside the pin. The macro
-is then clocked with its own registers, and no register leaf carries the long wire to a
-macro pin. The register is taken from the net that fed the pin, so that the pin keeps its
-clock enable. A pin that is alone behind a clock gate of its own keeps that gate, which
-then stands beside the pin in place of the copied leaf driver and is fed the same way.
-
-Balance of the subtrees
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Every clock gate's output net with registers on it gets its own tree from the builder, with
-the same leaves. The builder balances neither the gated trees nor the trees below the taps
-and spurs against each other: with equal counts, the trees below the taps still came out
-1.0 to 1.6 ns long at ss, depending on how far their registers spread. Once the tree stands,
-each subtree's root (the builder's root below a tap, the first buffer of a spur, a clock
-gate) is therefore fed from the trunk net whose arrival, plus the delay from the root's
-clock pin to the mean of its registers, meets the mean arrival of the clock's free
-registers at ss. A root hangs on the trunk only, never on another root's tree, so that a
-move shifts no other subtree. A root that comes out early even on the latest trunk net
-gets one or two ``clkbuf_4`` in front of it. A farther net costs wire, so each micron of
-distance counts as 1 ps against it. The roots that are more than 0.1 ns off the mean move again, in
-up to three passes. The gates are found by their cell, so the step serves any number of
-them.
+the subtrees are balanced, it gets a leaf of its own: a copy of the leaf driver of the
+nearest register on its port, placed beside the pin, so that the macro is clocked with its
+own registers and no register leaf carries the long wire to a macro pin. The copy is fed
+from the net of the register's own tree (below any gate) whose arrival is nearest that of
+the leaf driver's own feed, each micron away counting as a picosecond, since the register
+nearest a port-1 pin can stand 1.6 mm from it. The register is taken from the net that fed
+the pin, so that the pin keeps its clock enable. A pin that is alone behind a clock gate of
+its own keeps that gate, which then stands beside the pin in place of the copied leaf driver
+and is fed the same way.
 
 Registers at the ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -623,7 +661,9 @@ Aims
 ~~~~
 
 The figures below are measured on every register clock pin. Release 1.0's tree is given
-for comparison.
+for comparison, and the last column gives run P14's routed base (clock report and power
+check), whose tree had the gate copies and reach lines but not yet the limit of feeds on a
+net; the aims are not met there.
 
 .. list-table::
    :header-rows: 1
@@ -632,41 +672,50 @@ for comparison.
      - 1.0
      - aim
      - reason
+     - P14, routed
    * - ``clk`` insertion delay, ss
      - 3.16 to 3.90 ns
      - about 3.5 ns
      - about ten stages of 0.35 ns from pin to leaf; the port budgets count from the mean
        arrival, so the delay itself costs no slack
+     - 5.06 to 6.68 ns
    * - ``clk`` spread of arrivals, ss and ff
      - 0.74 ns and 0.32 ns
      - under 0.5 ns and 0.25 ns
      - equal trunk paths and alike tap trees leave the trees below the taps and the gates'
        feeds; less spread means fewer hold buffers and less setup lost across taps
+     - 1.62 ns and 0.66 ns
    * - ``reg_clk`` spread of arrivals, ss
      - 0.13 ns
      - under 0.3 ns
      - one small tree in the north band
+     - 0.15 ns
    * - SRAM clock pin against the registers' mean
      - -0.41 to +0.38 ns
      - within 0.5 ns
      - the allowance that sign-off gives registers at ports beside macros
+     - -0.39 to +0.84 ns (five pins over 0.5 ns)
    * - chain ends against the mean
      - within 0.32 ns
      - within 0.5 ns
      - the scan ports' budgets count from the mean arrival
+     - -0.36 to +0.05 ns
    * - ``clk`` tree cells
      - 1,260 buffers (798 ``clkbuf_16``)
      - about 600, two thirds of them ``clkbuf_8`` leaves
      - one leaf for every 15 to 20 sinks, about a tenth as many buffers above them
+     - 1,435 buffers and 78 gates
    * - ``clk`` tree cell area
      - about 25,000 um2
      - about 10,000 um2
      - smaller cells and fewer of them
+     - not measured
    * - clock network power at tt
      - 21.6 mW, 19.9 mW of it in ``clkbuf_16``
      - under 10 mW
      - the clock pins and wires stay (about 6 mW), the buffers' internal power falls by
        about three quarters
+     - 10.6 mW (estimate)
 
 ``scripts/clock_report.tcl`` reports the timing figures on the routed design.
 
@@ -922,7 +971,39 @@ and the registers that it has to drive. Release 1.1 takes power from three parts
      - clock
      - no ``clkbuf_16`` leaves and no balancing loads
 
-The run record of each change gives the part before and after.
+The run record of each change gives the part before and after. The first 1.1 layout that
+reached sign-off's power check (run P14: the gated RTL with the designed tree and its gate
+copies, routed, closure ECO, not yet signed off for other checks) reads 81.7 mW by the
+same check, an estimate since the SRAM share rests on their typical-only views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 1.0 (mW)
+     - P14 (mW)
+     - change
+   * - macros
+     - 71.6
+     - 48.1
+     - SRAM clock edges 33.6 to 10.1 mW, the ports clocked only when selected
+   * - clock
+     - 21.6
+     - 10.6
+     - 1,435 tree buffers (no ``clkbuf_16`` leaves) with 78 gates; buffers' internal
+       power 9.8 to 4.2 mW, wires 4.8 to 3.8 mW, register clock pins 2.7 to 1.4 mW
+   * - sequential
+     - 21.0
+     - 11.2
+     - about 3,900 of the 5,866 ``clk`` flops behind gates
+   * - combinational
+     - 11.9
+     - 11.8
+     -
+   * - total
+     - 126.2
+     - 81.7
+     - goal at most 110
 
 Timing closure
 --------------
