@@ -140,10 +140,12 @@ run is still to come says so.
        power.
      - medium
      - The tree is designed from the floorplan (plan, Clock trees): a trunk of balanced cuts
-       over the spine, leaves sized by their load, gates fed from the trunk net that brings
-       their registers to the mean.
-     - Clock report and sign-off's power check of the 1.1 release run, against release 1.0's
-       database read again (plan, Power). The tree stage of run P12 is in its record.
+       over the spine, leaves sized by their load, a copy of each gate at each group of its
+       registers, every subtree fed by arrival.
+     - Run P14's routed base: clock power 21.6 to 10.6 mW, no ``clkbuf_16`` leaves and no
+       balancing loads (estimate); its spread (1.62 ns at ss) and clock-net slew still fail
+       the aims and the electrical check. Clock report and power check of the release run,
+       still to come.
    * - C2
      - Only four gates, while the workload leaves 3,856 idle-weighted flops outside them and
        the SRAM ports clocked on every edge.
@@ -151,7 +153,9 @@ run is still to come says so.
      - A gate for every bank that holds behind one enable, and for every SRAM port and its
        read registers (plan, Scan and clock gating).
      - ``scripts/register_activity.sh`` before and after (run P11's record); sign-off's power
-       check of the release run.
+       check on run P14's routed base: macros 71.6 to 48.1 mW, sequential 21.0 to 11.2 mW,
+       126.2 to 81.7 mW in all (estimate), equivalence passed with the gate copies; the
+       release run, still to come.
    * - S1
      - No spare cells, so a late logic fix needs new base layers.
      - medium
@@ -198,8 +202,9 @@ run is still to come says so.
        the check read only the global placement.
      - high
      - Spares stay outside the room, and the floorplan check also runs on the routed base.
-     - Floorplan check on the routed 1.1 base and the second stepping's run, still to come;
-       shown on release 1.0's routed database with the spares added in a scratch copy.
+     - Floorplan check on run P14's routed base (pass, none in the room), and the second
+       stepping's script, which found every object it edits there; the second stepping's
+       sign-off, still to come.
    * - V2
      - A ``dont_touch`` spare flop stops the tree builder, and a flop on no chain fails the
        chain trace.
@@ -218,8 +223,8 @@ run is still to come says so.
      - high
      - Gating landed first; every gate's output net is given to the tree builder and the
        gate is fed where its registers meet the mean; SRAM pins are read after gating.
-     - Run P11 (the stock tree under 53 gates), run P12's tree; clock report on the routed
-       1.1 base, still to come.
+     - Run P11 (the stock tree under 53 gates), runs P12 and P14; the clock report on P14's
+       routed base fails five SRAM pins over 0.5 ns, still open.
    * - V5
      - A run without ``--record`` fails the record check once power, area and endpoints move.
      - medium

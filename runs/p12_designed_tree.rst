@@ -100,8 +100,14 @@ group fitted in 300 um and gave each further group a copy of the gate with the s
 and test enable, placed at the group's centroid: 48 copies, 20 of them for the stage-move
 gate's 807 registers and 13 for the slot-start gate's 114. Its tree built, but the balancing
 step then stopped at the end of its first pass (``invalid command name "NULL"``, a database
-object that was not found; the cause is not yet traced), so the trial is not kept and gave
-no figures. Global route
+object that was not found), so the trial is not kept and gave no figures. The trials of run
+P14 found a fault in that step that fits the stop, though the stop itself was not traced to
+it: the step for gates that the tree builder copies took every gate whose clock pin was still
+off the tree for such a copy, and all gates are off the tree until they are fed, so each of
+P13's copies was listed a second time under its sibling and moved twice in a pass. With the
+fault mended, the step runs through (P14).
+
+Global route
 ------------
 
 P12's global route on this tree had no overflow (17.5% of the resources used) and read

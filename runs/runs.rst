@@ -129,6 +129,27 @@ rest on their typical-only Liberty and are estimates.
      -
      - ``clk`` spread 1.99 ns at ss
      - p12_designed_tree.rst
+   * - P14
+     - from an empty build folder to the GDS: gate copies, subtrees fed by arrival, reach
+       lines; closure ECO; sign-off checks but drc and lvs
+     - -0.426 (``scan_in[0]`` into a gated register)
+     - -0.449
+     - +0.001
+     - 0
+     - not run to its end
+     - 46.3% used routed; 81.7 mW (goal 110); electrical fails on 142 clock pins over
+       0.75 ns at ss; ``clk`` spread 1.62 ns at ss
+     - p14_gate_copies.rst
+   * - P15
+     - P14's placement, the tree with line delays scored and at most eight feeds on a net,
+       to global route
+     - -0.12 at global route
+     - -0.24
+     - +0.03
+     - 0
+     -
+     - 27 clock pins over 0.75 ns at ss after the tree
+     - p14_gate_copies.rst
 
 Release 1.0's database was rebuilt at its release commit for release 1.1's power reading,
 with the same closure ECO rounds and sign-off figures as P10 (setup +0.008 ns, hold
