@@ -61,7 +61,7 @@ estimates.
 The register-to-register figure comes from `scripts/path_groups.tcl` on release 1.0's
 database rebuilt at its release commit, which gave the same sign-off figures as P10 (setup
 +0.008 ns, hold +0.084 ns, 126.2 mW). Bench figures come from the bench check of the same
-sign-off run. Runs P1 to P12 are recorded in
+sign-off run. Runs P1 to P15 are recorded in
 [runs/](runs/runs.rst).
 
 ## Status
@@ -72,23 +72,30 @@ Release 1.1 so far, on main:
   reason of the power report. The locked bench, coverage, mutants (the same five survivors as
   1.0) and the four-state runs pass on the gated RTL, and the second stepping's patch still
   applies and its bench passes.
-- Power: release 1.0 reads 126.2 mW by part in the plan (Power). The SRAM port gates alone
-  should take about 23 mW, an estimate from the ports' selected shares in the RTL workload.
-  No 1.1 layout has reached sign-off's power check yet.
-- Clock tree: under release 1.0's stock tree the gates doubled the `clk` spread (run P11,
-  1.34 ns at ss). The tree designed for them (plan, Clock trees) halves the tree's cells and
-  takes the clock power at the tree stage from 22.1 to 12.6 mW on release 1.0's placement,
-  but on the gated design its spread is 1.99 ns at ss and its repair needs 762 hold buffers
-  (run P12), because the larger gated banks spread over the core. It is the next work.
-- Spare gates: 74 clusters placed after the repair sweep; the floorplan check counts them and
-  keeps them out of the second stepping's room, on the placed and on the routed base.
+- Power: run P14, the first 1.1 base routed to its GDS, reads 81.7 mW in sign-off's power
+  check against the goal of 110 mW (release 1.0: 126.2 mW): macros 71.6 to 48.1 mW,
+  clock 21.6 to 10.6, sequential 21.0 to 11.2, combinational 11.9 to 11.8. It is an estimate,
+  since the SRAMs' share rests on their typical-only views, and P14 is not signed off.
+- Clock tree: each gate gets a copy at each group of its registers, and every subtree is fed
+  by arrival (plan, Clock trees). Sign-off's equivalence passed on P14 with its 31 gate
+  copies. P14 still fails three checks, all from the tree: 142 clock pins over the 0.75 ns
+  slew limit at ss where feeds load the builder's nets (electrical), `scan_in[0]` into a
+  register behind a gate copy at -0.426 ns (slack), and one register clock pin at 253 ps at
+  tt (clocks). Its `clk` spread is 1.62 ns at ss, against an aim of 0.5 ns. Run P15 limited
+  the feeds on a net and still had 27 pins over at the tree stage. This is the next work,
+  then the release run.
+- Outline: the floorplan now holds release 1.0's core; P14 and P15 ran before that fix on a
+  die 0.6% smaller, taken from the gated netlist's estimate.
+- Spare gates: 74 clusters (814 gates) placed after the repair sweep; the floorplan check
+  passed on P14's placed and routed base, none in the second stepping's room.
 - `scan_enable` is now timed in shift mode: on release 1.0's database shift setup from it is
   +31.956 ns and hold +0.541 ns (`signoff run --only timing`).
-- Not yet run for 1.1: the full flow to GDS, the closure ECO, the second stepping, sign-off
-  and the own checks on a routed 1.1 base. Release 1.1 is made by one `make signoff
-  SIGNOFF_FLAGS=--record` at one commit from an empty build folder, then `signoff run
-  --release` in the same checkout, and a commit that adds only the records, figures, pictures
-  and this README.
+- Not yet run for 1.1: a full sign-off of either revision (P14's drc and lvs, and the
+  second stepping's routing and sign-off, had not ended at this landing), the scan shift
+  simulation of a 1.1 netlist, and the release run. Release 1.1 is made by one `make signoff
+  SIGNOFF_FLAGS=--record` at one commit from an empty build folder, then `make release`
+  (`signoff run --release` on both revisions) in the same checkout, and a commit that adds
+  only the records, figures, pictures and this README.
 
 Known from release 1.0 and still open: the closure ECO reads the `scan_in` paths about
 0.12 ns worse than sign-off, because with both corners loaded it picks another reference
@@ -97,7 +104,7 @@ sign-off; equivalent mutants are argued in the design review without a proof.
 
 CI runs `make ci` from `.ci/run`: the lock, design, bench, coverage and mutant checks on the
 RTL, then the flow through global placement with the floorplan check and sign-off's early
-checks. Its last landing took 3,694 s (62 minutes) in all, global placement most of it. The
+checks. Its last landing took 2,738 s (46 minutes) in all, global placement most of it. The
 project aims at 20 minutes and does not reach it.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -130,10 +137,11 @@ sky130_sram_macros (`$PDK_ROOT`, default /opt/pdk).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), then the flow through global placement with its checks and signoff's early checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | base revision flow stages, each rerun only when its inputs' content changes; `route` ends with the closure ECO on the routed design (`make eco`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | base revision flow stages on 12 threads, each rerun only when its inputs' content changes; `route` ends with the closure ECO on the routed design (`make eco`) |
 | `make eco-source` | the second stepping's sources: the patches of eco/ applied to a copy under build/eco/source, with its cases from its own model |
 | `make second-stepping` | the second stepping: its RTL synthesized for equivalence, and `eco/second_stepping.tcl` on the base's routed database, to GDS |
-| `make signoff` | both revisions, then `signoff run` on each (signoff/limonite.toml, signoff/limonite_eco.toml) and the own checks on each routed design; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make signoff` | both revisions, then `signoff run` on each (signoff/limonite.toml, signoff/limonite_eco.toml), the second stepping's beside the base's, and the own checks on each routed design; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make release` | `signoff run --release` on both revisions side by side, after a recording `make signoff` in the same checkout |
 | `make handoff` | hand-off views of both revisions: GDS, LEF, SPEF and Liberty at three corners, netlist, SDC per mode, routed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `python3 model/make_cases.py` | regenerates the bench's case files in tests/cases |
