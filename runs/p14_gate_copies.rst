@@ -204,10 +204,19 @@ Clock figures from ``scripts/clock_report.tcl`` on the routed base, against rele
      - -0.36 to +0.05 ns
 
 The floorplan check passed on the placed and on the routed base: utilization 46.3% routed,
-spare gates 814 with 74 ties (6,111 um2), none in the second stepping's room. The second
-stepping's script ran on P14's routed base and found every object it edits (placement
-parasitics: setup +0.015 ns, hold -0.119 ns); its routing had not ended when this record was
-written.
+spare gates 814 with 74 ties (6,111 um2), none in the second stepping's room.
+
+Second stepping on P14's base
+-----------------------------
+
+``make second-stepping`` in the P14 checkout ran the unchanged ECO script on P14's routed
+base. It found every object that it edits and added 19 cells, moved none and routed 21 nets
+again. The same subset of sign-off checks on its GDS (``signoff run
+signoff/limonite_eco.toml --only size,equiv,frozen,structure,crossings,placement,power,slack,clocks,electrical,antenna,routing``)
+passed equivalence with the patched RTL, the frozen check (its start on the new base, the
+cells added and moved within the limit), antenna, structure, crossings and placement, and
+failed electrical, slack and clocks as the base did (142 clock pins over at ss;
+``scan_in[0]`` at -0.427 ns). It read 81.7 mW, and routing passed.
 
 Outcome
 -------
