@@ -202,9 +202,9 @@ run is still to come says so.
        the check read only the global placement.
      - high
      - Spares stay outside the room, and the floorplan check also runs on the routed base.
-     - Floorplan check on run P14's routed base (pass, none in the room), and the second
-       stepping's script, which found every object it edits there; the second stepping's
-       sign-off, still to come.
+     - Floorplan check on run P14's routed base (pass, none in the room); the second
+       stepping's script found every object it edits there, and sign-off's frozen check on
+       its result passed (19 cells added, none moved). Full sign-off, still to come.
    * - V2
      - A ``dont_touch`` spare flop stops the tree builder, and a flop on no chain fails the
        chain trace.

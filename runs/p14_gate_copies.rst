@@ -221,10 +221,18 @@ failed electrical, slack and clocks as the base did (142 clock pins over at ss;
 Outcome
 -------
 
+The worst clock pin over the slew limit (``clkbuf_leaf_23_clk_trunk_0_0_1_net/A``, 0.945 ns
+at ss) sits on a net that the tree builder made itself: one ``clkbuf_8`` driving 13 leaf
+drivers up to 355 um away, besides two registers' own leaves and one SRAM port's gate that
+the hook hung there. The builder's own branch nets are therefore over the limit too, not only
+the feeds; the leaf split step, which cuts only leaf nets, has to cut every clock net by its
+load.
+
 The gating and the designed tree take the base from 126.2 to 81.7 mW, and the gate copies
 keep equivalence. The base is not signed off: three checks fail, all from the tree's feeds
-and the port registers behind gates. Still to do, in this order: keep the builder's nets
-under the slew limit where feeds hang on them (P15's limit of eight feeds was not enough),
+and the port registers behind gates. Still to do, in this order: keep every clock net under
+the slew limit by cutting it by its load, the builder's branch nets included (P15's limit of
+eight feeds on a net was not enough),
 give a port register behind a gate a copy of its gate of its own so that it can be brought
 to the mean, bring the SRAM pins within 0.5 ns, and rebuild with the frozen outline, which
 P14 and P15 did not have.
