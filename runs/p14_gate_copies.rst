@@ -115,7 +115,8 @@ Sign-off checks on P14's base
 
 ``signoff run signoff/limonite.toml --only`` every check but the RTL's own (lock, design,
 bench, coverage, mutants, which do not read the layout) and drc and lvs, in the P14
-checkout; drc and lvs were started beside it and had not ended when this record was written.
+checkout. drc and lvs ran beside it in a run of their own: drc passed (3 of 3 items,
+3,347 s); lvs had not ended when this record was written.
 
 .. code-block:: text
 
@@ -225,14 +226,17 @@ The worst clock pin over the slew limit (``clkbuf_leaf_23_clk_trunk_0_0_1_net/A`
 at ss) sits on a net that the tree builder made itself: one ``clkbuf_8`` driving 13 leaf
 drivers up to 355 um away, besides two registers' own leaves and one SRAM port's gate that
 the hook hung there. The builder's own branch nets are therefore over the limit too, not only
-the feeds; the leaf split step, which cuts only leaf nets, has to cut every clock net by its
-load.
+the feeds. A trial on P14's tree database that cut every clock net over 120 fF in two, as the
+leaf split step does for leaves, made it worse (2.65 ns at ss, setup -0.60 ns and hold
+-2.75 ns on placement parasitics): it copied delay buffers (``clkbuf_2``) together with their
+heavy nets, and it cut the spurs' nets, which the trunk's rule should have kept whole. It is
+not kept. A heavy net needs a stronger driver before it is cut.
 
 The gating and the designed tree take the base from 126.2 to 81.7 mW, and the gate copies
 keep equivalence. The base is not signed off: three checks fail, all from the tree's feeds
 and the port registers behind gates. Still to do, in this order: keep every clock net under
-the slew limit by cutting it by its load, the builder's branch nets included (P15's limit of
-eight feeds on a net was not enough),
+the slew limit, the builder's branch nets included, by sizing its driver up and then cutting
+it (P15's limit of eight feeds on a net was not enough),
 give a port register behind a gate a copy of its gate of its own so that it can be brought
 to the mean, bring the SRAM pins within 0.5 ns, and rebuild with the frozen outline, which
 P14 and P15 did not have.
