@@ -115,8 +115,8 @@ Sign-off checks on P14's base
 
 ``signoff run signoff/limonite.toml --only`` every check but the RTL's own (lock, design,
 bench, coverage, mutants, which do not read the layout) and drc and lvs, in the P14
-checkout. drc and lvs ran beside it in a run of their own: drc passed (3 of 3 items,
-3,347 s); lvs had not ended when this record was written.
+checkout. drc and lvs ran beside it in a run of their own: both passed (drc 3 of 3 items in
+3,347 s, lvs 12 of 12 in 4,178 s).
 
 .. code-block:: text
 

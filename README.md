@@ -93,9 +93,9 @@ Release 1.1 so far, on main:
 - Second stepping: the unchanged ECO script on P14's routed base added 19 cells and moved
   none; its equivalence with the patched RTL and sign-off's frozen check passed, and it fails
   the same three checks as the base.
-- Not yet run for 1.1: a full sign-off of either revision (on P14's base drc passed and lvs
-  had not ended at this landing; the second stepping's drc and lvs were not run), the scan
-  shift simulation of a 1.1 netlist, and the release run. Release 1.1 is made by one `make signoff
+- Not yet run for 1.1: a full sign-off of either revision in one run (on P14's base every
+  layout check ran, drc and lvs passing in a run of their own; the second stepping's drc and
+  lvs were not run), the scan shift simulation of a 1.1 netlist, and the release run. Release 1.1 is made by one `make signoff
   SIGNOFF_FLAGS=--record` at one commit from an empty build folder, then `make release`
   (`signoff run --release` on both revisions) in the same checkout, and a commit that adds
   only the records, figures, pictures and this README.
