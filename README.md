@@ -77,8 +77,8 @@ Release 1.1 so far, on main:
   clock 21.6 to 10.6, sequential 21.0 to 11.2, combinational 11.9 to 11.8. It is an estimate,
   since the SRAMs' share rests on their typical-only views, and P14 is not signed off.
 - Clock tree: each gate gets a copy at each group of its registers, and every subtree is fed
-  by arrival (plan, Clock trees). Sign-off's equivalence passed on P14 with its 31 gate
-  copies. P14 still fails three checks, all from the tree: 142 clock pins over the 0.75 ns
+  by arrival (plan, Clock trees). Sign-off's equivalence, drc and lvs passed on P14 with
+  its 31 gate copies. P14 still fails three checks, all from the tree: 142 clock pins over the 0.75 ns
   slew limit at ss where feeds load the builder's nets (electrical), `scan_in[0]` into a
   register behind a gate copy at -0.426 ns (slack), and one register clock pin at 253 ps at
   tt (clocks). Its `clk` spread is 1.62 ns at ss, against an aim of 0.5 ns. Run P15 limited
