@@ -391,7 +391,12 @@ the functional mode a scan port keeps the 10 ns budget of every other port, whic
 under 2 ns at 82 MHz for the wire between the port and the chain's end. Each synchronizer's
 second stage follows its first stage in the same chain. Neither end of a chain is a flop on an
 SRAM pin's net or within 150 um of an SRAM clock pin, because those flops share the macros'
-part of the tree, and the nearest other flop along the chain takes the end instead. Each
+part of the tree. The chain's first place goes to the eligible flop nearest the chain's pin
+edge, and its last place to the last eligible flop along the chain. Before run P16 the first
+eligible flop along the chain took the first place, and in run P14 that put chain 0's first
+flop 956 um north of ``scan_in[0]``, whose wire then cost its setup 0.78 ns at ss. The
+nearest eligible flop is not always nearer: in P16 the heads stand 411 to 968 um from their
+edges, since the SRAM read registers fill the south band under the macros. Each
 ``scan_in`` port drives its chain through a buffer beside the pin, so that hold repair has a
 net to delay. ``flow/scan_stitch.tcl`` writes
 the order to ``scan_chains.txt`` beside the database, where the floorplan check and the scan
@@ -598,6 +603,19 @@ them. The builder characterizes its wire segments up to the Liberty limits by de
 (1.5 ns), which let one ``clkbuf_8`` drive 370 fF of branches in the first trial, so its
 segments are held to the trunk's 0.3 ns and 0.15 pF. It adds no dummy loads.
 
+Those limits do not hold at ss: in run P14, 142 clock pins were over sign-off's 0.75 ns of
+slew at ss, the worst on a branch net where one ``clkbuf_8`` drove 13 leaf drivers up to
+355 um away (0.95 ns). Every clock buffer and gate is therefore sized by its net's slew at ss
+on placement parasitics, twice: on the builder's tree before the subtrees are fed, and again
+once every feed hangs on the tree. A driver whose net passes 0.45 ns (0.25 ns on a net with
+register clock pins, whose limit is 150 ps at tt) takes the next size of its kind, up to
+``clkbuf_16`` or a gate's ``_4``. A clock buffer's input is about the same at every size, so
+the net above barely changes. A net of the builder's that is still over at ``clkbuf_16`` is
+cut in two at the median of its loads, and the far half gets a copy of its driver at its
+centroid. The trunk, the subtrees' roots, the feed lines and the delay buffers keep their
+cells. On P12's placement the first sizing took 18 drivers up and cut six branch nets whose
+``clkbuf_8`` had given 0.81 ns at ss before it.
+
 Balance of the subtrees
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -642,7 +660,10 @@ the leaf driver's own feed, each micron away counting as a picosecond, since the
 nearest a port-1 pin can stand 1.6 mm from it. The register is taken from the net that fed
 the pin, so that the pin keeps its clock enable. A pin that is alone behind a clock gate of
 its own keeps that gate, which then stands beside the pin in place of the copied leaf driver
-and is fed the same way.
+and is fed the same way. Where the register itself is more than 0.25 ns off the mean of its
+clock's registers, the pin is aimed at that bound instead, between its register and the
+mean: in run P14 five pins came out more than 0.5 ns from the mean at ss with their
+registers.
 
 Registers at the ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -655,7 +676,19 @@ that repair could not mend without breaking setup. Each register within four buf
 data port (control ports such as ``scan_enable`` and the resets reach most of the design and
 are left out) that is more than 0.1 ns off the mean therefore gets a leaf of its own: a
 ``clkbuf_4`` beside it, fed from the net of its own clock's tree whose arrival brings it to
-the mean. A leaf never crosses a clock gate, so a gated register keeps its enable.
+the mean. A leaf never crosses a clock gate, so a gated register keeps its enable. Where even
+the latest net of its own tree leaves it early, the leaf gets ``clkbuf_2`` delay buffers in
+front, as a subtree's root does. In run P14 the first register of chain 0 sat behind a copy of
+the correlation gate, 0.33 ns before the mean at ss on the routed database, and
+``scan_in[0]`` missed setup by 0.43 ns.
+
+A register of a free tree that stands more than 150 um from its leaf driver gets a leaf of
+its own in the same way, however near the mean it is: in run P14 the builder left
+``u_demapper/t_valid`` alone on a leaf 1 mm from its driver, with 253 ps of clock slew at tt.
+Behind a gate such a register stays on its leaf, whose driver the sizing above takes care
+of: in a trial on P12's placement 20 registers behind one copy of the stage-move gate stood
+1 mm from the rest of its tree, and leaves of their own, fed from that tree over feed lines,
+came out up to 0.6 ns after the mean.
 
 Aims
 ~~~~

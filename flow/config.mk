@@ -106,6 +106,15 @@ export CTS_TAP_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export CTS_MAX_SLEW = 0.3
 export CTS_MAX_CAP = 0.15
 export CTS_LEAF_CAP = 0.07
+# clock-net slew on placement parasitics at the slow corner, above which a clock
+# driver is sized up (flow/cts_repair.tcl, "Clock nets over their slew"): sign-off
+# allows 0.75 ns at ss, and 150 ps at tt on register clock pins
+export CTS_NET_SLEW = 0.45
+export CTS_LEAF_SLEW = 0.25
+# a register farther than this (um) from its leaf driver gets a leaf of its own
+export CTS_LEAF_REACH = 150
+# the most (ns) that an SRAM clock pin is aimed off its clock's mean at ss
+export CTS_SRAM_SPREAD = 0.25
 export CTS_LEAF_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
 export CTS_BUFFER_ARGS = -root_buf sky130_fd_sc_hd__clkbuf_8 -buf_list "sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8" -dont_use_dummy_load -apply_ndr none
 export CTS_ARGS = $(CTS_LEAF_ARGS) $(CTS_BUFFER_ARGS)

@@ -103,6 +103,151 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# Clock nets over their slew
+# In run P14, 142 clock pins were over sign-off's 0.75 ns of slew at ss, the worst
+# on a branch net of the builder's where one clkbuf_8 drove 13 leaf drivers up to
+# 355 um away (0.95 ns), and the builder's CTS_MAX_SLEW does not hold at the slow
+# corner. A clock buffer or gate whose net's worst pin slew at the slow corner, on
+# placement parasitics, passes CTS_NET_SLEW, or CTS_LEAF_SLEW on a net with
+# register clock pins (whose limit is 150 ps at tt), takes the next size of its
+# kind, in rounds, up to clkbuf_16 or a gate's _4. A clock buffer's input pin is
+# about the same at every size, so the net above it barely changes. Delay buffers
+# keep their size, which sets their delay. The step runs on the builder's tree,
+# before the subtrees are fed by arrival, and again once every feed hangs on it.
+proc net_worst_slew {net} {
+  set worst 0.0
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      set leaf 1
+    }
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return [list $worst $leaf]
+}
+
+proc strengthen_clock_nets {tag} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_propagated_clock [all_clocks]
+  set sizes {clkbuf {1 2 4 8 16} dlclkp {1 2 4} sdlclkp {1 2 4}}
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sized 0
+    set left {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![regexp {^sky130_fd_sc_hd__(clkbuf|s?dlclkp)_([0-9]+)$} [[$inst getMaster] getName] -> kind size] \
+        || [regexp {_delay_[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      lassign [net_worst_slew $net] worst leaf
+      set limit [expr {$leaf ? $::env(CTS_LEAF_SLEW) : $::env(CTS_NET_SLEW)}]
+      if {$worst <= $limit} {
+        continue
+      }
+      set larger ""
+      foreach option [dict get $sizes $kind] {
+        if {$option > $size} {
+          set larger $option
+          break
+        }
+      }
+      if {$larger eq ""} {
+        lappend left [list [$net getName] $worst]
+        continue
+      }
+      $inst swapMaster [$db findMaster sky130_fd_sc_hd__${kind}_$larger]
+      incr sized
+    }
+    puts [format "Clock drivers sized up (%s), round %d: %d; at the largest size and still over: %d" \
+      $tag $round $sized [llength $left]]
+    if {!$sized} {
+      break
+    }
+  }
+  # A net of the builder's still over its slew at the largest size (a subtree
+  # root's aside) is cut in two at the median of its loads' longer side, and the half farther from the
+  # driver gets a copy of the driver at its centroid, fed from the same net.
+  set trunk {}
+  foreach name $::trunk_nets {
+    dict set trunk $name 1
+  }
+  set split 0
+  foreach entry [lsort -real -decreasing -index 1 $left] {
+    lassign $entry name worst
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[iterm_center $iterm]]
+      }
+    }
+    if {[dict exists $trunk $name] || [dict exists $::root_names [$driver getName]] || ![string match clkbuf_* [$driver getName]] \
+      || ![regexp {__clkbuf_} [[$driver getMaster] getName]] || [llength $loads] < 4} {
+      puts [format "  over its slew at the largest size: %s %.3f ns" $name $worst]
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set middle [expr {[llength $loads] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set far ""
+    foreach half [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]] {
+      set x 0
+      set y 0
+      foreach load $half {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+      }
+      set x [expr {$x / [llength $half]}]
+      set y [expr {$y / [llength $half]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$far eq "" || $distance > $far_distance} {
+        lassign [list $half $x $y $distance] far far_x far_y far_distance
+      }
+    }
+    set copy [add_buffer [regsub -all {[^A-Za-z0-9_]+} [$driver getName] _]_split_$tag [[$driver getMaster] getName] \
+      [[$driver findITerm A] getNet] $far_x $far_y]
+    foreach load $far {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $copy
+    }
+    incr split
+    puts [format "  over its slew at the largest size: %s %.3f ns, cut in two (%d of %d loads to a copy of its driver)" \
+      $name $worst [llength $far] [llength $loads]]
+  }
+  if {$split} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set worst 0.0
+    foreach entry $left {
+      set net [$block findNet [lindex $entry 0]]
+      set worst [expr {max($worst, [lindex [net_worst_slew $net] 0])}]
+      set copy [$block findNet "[regsub -all {[^A-Za-z0-9_]+} [[[$net getFirstOutput] getInst] getName] _]_split_${tag}_net"]
+      if {$copy ne "NULL"} {
+        set worst [expr {max($worst, [lindex [net_worst_slew $copy] 0])}]
+      }
+    }
+    puts [format "Clock nets cut in two (%s): %d; worst slew on them now %.3f ns" $tag $split $worst]
+  }
+}
+
 # Subtrees fed by arrival
 # The builder balances neither the trees below the taps nor a gated tree against
 # each other, so the root of each subtree (the builder's root buffer below a tap,
@@ -307,6 +452,19 @@ proc extra_loads {net} {
   return $count
 }
 
+# The distance in um from (x, y) to a net's nearest pin.
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [iterm_center $iterm] px py
+    set gap [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return [um $best]
+}
+
 # The delay that a reach line adds over a distance in um, as the scores count it.
 proc line_delay {distance} {
   if {$distance <= $::env(CTS_FEED_REACH)} {
@@ -421,6 +579,8 @@ proc free_internal_nets {source} {
   }
   return $found
 }
+
+strengthen_clock_nets builder
 
 # A root that is off the tree goes on the nearest trunk net first.
 set ::unfed_roots {}
@@ -618,6 +778,19 @@ puts [format "Subtrees: %d, from %+.3f to %+.3f ns off the target" [llength $off
 # the new leaves' own delays.
 # A control port that reaches more registers than a bus does (scan_enable, the
 # resets) is left out, since its registers are most of the design.
+# A register behind a gate can be fed only from the gate's own tree, whose nets
+# may all be early: its leaf then gets delay buffers (CTS_DELAY_BUFFER) in front,
+# as a subtree's root does. In run P14 the first register of scan chain 0 sat
+# behind a copy of the correlation gate, 0.33 ns before the mean at ss on the
+# routed database, and scan_in[0] missed setup by 0.43 ns.
+# A register of a free tree that stands more than CTS_LEAF_REACH um from its leaf
+# driver gets a leaf of its own in the same way, however near the mean it is: in
+# run P14 the builder left u_demapper/t_valid alone on a leaf 1 mm from its
+# driver, with 253 ps of clock slew at tt (sign-off allows 150). Behind a gate
+# such a register stays on its leaf, whose driver is sized for its slew below:
+# in a trial on P12's placement 20 registers of a scheduler gate's copy stood
+# 1 mm from their gate's tree, and leaves of their own, fed from that tree over
+# reach lines, came out up to 0.6 ns after the mean.
 proc port_path_registers {} {
   set found {}
   foreach port [[ord::get_db_block] getBTerms] {
@@ -650,6 +823,27 @@ proc port_path_registers {} {
     }
   }
   return [dict values $found]
+}
+
+proc stray_registers {} {
+  set found {}
+  set reach [dbu $::env(CTS_LEAF_REACH)]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [iterm_center $clock_pin] x y
+    lassign [iterm_center [[$clock_pin getNet] getFirstOutput]] driver_x driver_y
+    set roots [clock_roots [$clock_pin getNet]]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach && [llength $roots] && [lindex $roots 0] eq [lindex $roots 1]} {
+      lappend found $inst
+    }
+  }
+  return $found
 }
 
 # the net that heads a register's tree below any gate, and its clock's port net
@@ -698,7 +892,13 @@ set clock_means {}
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set registers [expr {$pass == 1 ? [port_path_registers] : [lmap name [dict keys $port_leaves] {$block findInst $name}]}]
+  if {$pass == 1} {
+    set strays [stray_registers]
+    puts "Registers more than $::env(CTS_LEAF_REACH) um from their leaf driver: [llength $strays]"
+    set registers [lsort -unique [concat [port_path_registers] $strays]]
+  } else {
+    set registers [lmap name [dict keys $port_leaves] {$block findInst $name}]
+  }
   foreach register $registers {
     set clock_pin [$register findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -714,7 +914,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set register_pin "[$register getName]/CLK"
     set offset [expr {[clock_arrival $register_pin] - [dict get $clock_means [$port_net getName]]}]
-    if {abs($offset) < 0.1} {
+    if {abs($offset) < 0.1 && ($pass > 1 || $register ni $strays)} {
       continue
     }
     set leaf_driver [[$clock_pin getNet] getFirstOutput]
@@ -746,20 +946,32 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       }
     }
     set shown [$best getName]
+    # delay buffers where even the best net leaves the register early
+    set driver [$best getFirstOutput]
+    set early [expr {$target - [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] \
+      - [line_delay [net_distance $best {*}[$register getLocation]]]}]
+    set delay [expr {min($::env(CTS_DELAY_BUFFERS), max(0, round($early / max($::delay_stage, 0.02))))}]
     if {$pass == 1} {
       set name [string map {/ _ . _ \\ {} [ _ ] _ $ _} [$register getName]]_port
-      set leaf [add_buffer $name sky130_fd_sc_hd__clkbuf_4 [reach_line $best {*}[$register getLocation] $name] \
-        {*}[$register getLocation]]
+      set feed [reach_line $best {*}[$register getLocation] $name]
+      for {set step 1} {$step <= $delay} {incr step} {
+        set feed [add_buffer ${name}_delay_$step $::env(CTS_DELAY_BUFFER) $feed {*}[$register getLocation]]
+      }
+      set leaf [add_buffer $name sky130_fd_sc_hd__clkbuf_4 $feed {*}[$register getLocation]]
       $clock_pin disconnect
       $clock_pin connect $leaf
       dict set port_leaves [$register getName] $name
     } else {
       set leaf [$block findInst [dict get $port_leaves [$register getName]]]
       clear_feed $leaf 1
-      [$leaf findITerm A] connect [reach_line $best {*}[$register getLocation] [$leaf getName]]
+      set feed [reach_line $best {*}[$register getLocation] [$leaf getName]]
+      for {set step 1} {$step <= $delay} {incr step} {
+        set feed [add_buffer [$leaf getName]_delay_$step $::env(CTS_DELAY_BUFFER) $feed {*}[$register getLocation]]
+      }
+      [$leaf findITerm A] connect $feed
     }
-    puts [format "Port register %s, pass %d: %+.3f ns from the mean, leaf fed from %s" \
-      [$register getName] $pass $offset $shown]
+    puts [format "Port register %s, pass %d: %+.3f ns from the mean, leaf fed from %s through %d delay buffers" \
+      [$register getName] $pass $offset $shown $delay]
   }
 }
 estimate_parasitics -placement
@@ -783,18 +995,10 @@ puts [format "Port registers on leaves of their own: %d, from %+.3f to %+.3f ns 
 # line where that net is far: the register nearest a port-1 pin can stand 1.6 mm
 # away. Behind a clock gate the leaf net itself feeds the copy, a clock buffer. A
 # pin behind a gate of its own has that gate moved beside it, fed the same way.
+# Where the register is more than CTS_SRAM_SPREAD ns off the mean of its clock's
+# registers, the pin is aimed at that bound instead: in run P14 five pins came
+# out more than 0.5 ns from the mean at ss with their registers.
 source $::env(FLOW_DIR)/macro_pins.tcl
-proc net_distance {net x y} {
-  set best ""
-  foreach iterm [$net getITerms] {
-    lassign [iterm_center $iterm] px py
-    set gap [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $gap < $best} {
-      set best $gap
-    }
-  }
-  return [um $best]
-}
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -819,7 +1023,22 @@ foreach entry $::sram_clock_pins {
   if {$feed_net ne $leaf} {
     set output [$feed_net getFirstOutput]
     set target [clock_arrival "[[$output getInst] getName]/[[$output getMTerm] getName]"]
-    set domain [lindex [clock_roots $feed_net] 0]
+    lassign [clock_roots $feed_net] domain port_net
+    if {$port_net eq ""} {
+      error "clock tree: the feed of $macro_name/$pin reaches no clock port"
+    }
+    # kept within CTS_SRAM_SPREAD of the mean of the clock's registers, where
+    # the register itself is farther off
+    if {![dict exists $clock_means [$port_net getName]]} {
+      dict set clock_means [$port_net getName] [mean_arrival [lindex [tree_below $port_net] 1]]
+    }
+    set register_offset [expr {[clock_arrival "$register_name/CLK"] - [dict get $clock_means [$port_net getName]]}]
+    set spread $::env(CTS_SRAM_SPREAD)
+    if {$register_offset > $spread} {
+      set target [expr {$target - ($register_offset - $spread)}]
+    } elseif {$register_offset < -$spread} {
+      set target [expr {$target - ($register_offset + $spread)}]
+    }
     foreach net [internal_nets [lindex [tree_below $domain] 0]] {
       if {[own_feed_net $net] || [extra_loads $net] >= $::env(CTS_FEED_LOADS)} {
         continue
@@ -932,6 +1151,8 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 puts "Clock buffers that drove nothing, removed: $removed"
+
+strengthen_clock_nets feeds
 
 global_connect
 estimate_parasitics -placement

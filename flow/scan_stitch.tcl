@@ -281,19 +281,32 @@ proc end_eligible {inst} {
   return 1
 }
 
+# The head is the eligible flop nearest the chain's pin edge (the south edge, the
+# north for the reg_clk chain), the earliest along the chain among equals: in
+# run P14 the first eligible flop along chain 0 stood 956 um north of its pin,
+# past the SRAM read-data flops of the south-west macro, and the wire from
+# scan_in[0] cost its setup 0.78 ns at ss.
 set ordered {}
 set chain 0
+set die_box [$block getDieArea]
 foreach order $chains {
   set first -1
+  set nearest ""
   for {set index 0} {$index < [llength $order]} {incr index} {
-    if {[end_eligible [lindex $order $index]]} {
+    set inst [lindex $order $index]
+    if {![end_eligible $inst]} {
+      continue
+    }
+    set y [lindex [centre $inst] 1]
+    set gap [expr {$chain == 7 ? [$die_box yMax] - $y : $y - [$die_box yMin]}]
+    if {$first < 0 || $gap < $nearest} {
       set first $index
-      break
+      set nearest $gap
     }
   }
   set last -1
-  for {set index [expr {[llength $order] - 1}]} {$index > $first} {incr index -1} {
-    if {[end_eligible [lindex $order $index]]} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0 && $first >= 0} {incr index -1} {
+    if {$index != $first && [end_eligible [lindex $order $index]]} {
       set last $index
       break
     }
@@ -303,11 +316,12 @@ foreach order $chains {
   }
   set head [lindex $order $first]
   set tail [lindex $order $last]
-  set order [lreplace $order $last $last]
-  set order [lreplace $order $first $first]
+  foreach index [lsort -integer -decreasing [list $first $last]] {
+    set order [lreplace $order $index $index]
+  }
   set order [concat [list $head] $order [list $tail]]
-  puts [format "scan_stitch: chain %d starts on %s (position %d before) and ends on %s (position %d before)" \
-    $chain [$head getName] $first [$tail getName] $last]
+  puts [format "scan_stitch: chain %d starts on %s (position %d before, %.1f um from its edge) and ends on %s (position %d before)" \
+    $chain [$head getName] $first [expr {$nearest / double([$block getDbUnitsPerMicron])}] [$tail getName] $last]
   lappend ordered $order
   incr chain
 }
