@@ -131,19 +131,29 @@ if {[sta::worst_slack_cmd max] < 0} {
 
 # Hold repair can leave a few endpoints (RSZ-0064). A delay cell in front of each
 # one mends it where setup has room for the delay cell's 0.5 ns at ss.
+# The path ends are read out first: a later timing query frees them (run P16's
+# first round stopped on signal 11 when the slack of an end was read after the
+# setup slack of its pin).
 set delay_cells 0
+set hold_ends {}
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-  set pin [$path_end pin]
-  set name [get_full_name $pin]
+  lappend hold_ends [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+}
+foreach entry $hold_ends {
+  lassign $entry name hold
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: hold endpoint $name is no pin"
+  }
   if {[get_property $pin slack_max] < 0.7} {
-    puts [format "eco: hold at %s left at %.3f ns, with too little setup slack for a delay cell" $name [sta::time_sta_ui [$path_end slack]]]
+    puts [format "eco: hold at %s left at %.3f ns, with too little setup slack for a delay cell" $name $hold]
     continue
   }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -location [list [um $x] [um $y]] \
     -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_${delay_cells}_net
   incr delay_cells
-  puts [format "eco: delay cell before %s, hold slack was %.3f ns" $name [sta::time_sta_ui [$path_end slack]]]
+  puts [format "eco: delay cell before %s, hold slack was %.3f ns" $name $hold]
 }
 
 # repair_design sizes and buffers a net by its own wire model, which can take a
