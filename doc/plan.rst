@@ -644,8 +644,12 @@ A feed far from the cell that it clocks loads its net with a long wire: in a tri
 pin's gate hung 1.6 mm from its feed net gave that net 1.25 ns of slew at ss. A feed more
 than 80 um from its cell (a subtree's root, a port register's leaf, an SRAM pin's copy or
 gate) therefore reaches it through a line of ``clkbuf_8`` at most 300 um apart, the first
-beside the feed net's nearest pin, and the scores count 0.25 ns for each buffer of such a
-line. A net of the tree takes at most eight such feeds.
+beside the feed net's nearest pin. The scores count 0.25 ns for each buffer of such a
+line at first, and from the second pass of the balance on, the mean delay for each buffer
+that the lines in front of the subtrees' roots gave in the pass before: at the tree stage of
+run P16 the lines were slower than 0.25 ns a buffer, and the gates and SRAM pins fed over
+the longest of them came out up to 0.9 ns late. A net of the tree takes at most eight such
+feeds.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -663,7 +667,9 @@ its own keeps that gate, which then stands beside the pin in place of the copied
 and is fed the same way. Where the register itself is more than 0.25 ns off the mean of its
 clock's registers, the pin is aimed at that bound instead, between its register and the
 mean: in run P14 five pins came out more than 0.5 ns from the mean at ss with their
-registers.
+registers. Each pin is then timed, and one more than 0.1 ns off its aim is fed again, in two
+passes, with the line in front of it counted at its own measured delay for each buffer, and
+with delay buffers where it is early.
 
 Registers at the ports
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -465,12 +465,15 @@ proc net_distance {net x y} {
   return [um $best]
 }
 
-# The delay that a reach line adds over a distance in um, as the scores count it.
+# The delay that a reach line adds over a distance in um, as the scores count it:
+# CTS_FEED_STAGE for each buffer at first, then the mean that the lines in front
+# of the subtrees' roots gave in the pass before (see balance_roots).
+set ::line_stage $::env(CTS_FEED_STAGE)
 proc line_delay {distance} {
   if {$distance <= $::env(CTS_FEED_REACH)} {
     return 0
   }
-  return [expr {ceil($distance / $::env(CTS_FEED_SPACING)) * $::env(CTS_FEED_STAGE)}]
+  return [expr {ceil($distance / $::env(CTS_FEED_SPACING)) * $::line_stage}]
 }
 
 # A feed far from the cell that it clocks would load its net with a long wire and
@@ -620,6 +623,35 @@ proc balance_roots {entries gates {fixed {}}} {
       set ::delay_stage [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     }
     set stage $::delay_stage
+    # each reach line's measured delay for each of its buffers: at the tree stage
+    # of run P16 the lines were slower than CTS_FEED_STAGE, and the gates and SRAM
+    # pins fed over the longest of them came out up to 0.9 ns late
+    set lines {}
+    foreach entry $::fed_roots {
+      set cell [feeding_root [$block findInst [lindex $entry 0]]]
+      set stem [delay_stem [lindex $entry 0]]
+      set top $cell
+      set stages 0
+      while {[[clock_input $top] getNet] ne "NULL"} {
+        set driver [[[clock_input $top] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ${stem}_reach_* [[$driver getInst] getName]]} {
+          break
+        }
+        set top [$driver getInst]
+        incr stages
+      }
+      set feed [[clock_input $top] getNet]
+      if {$stages && $feed ne "NULL" && [$feed getFirstOutput] ne "NULL"} {
+        set source [$feed getFirstOutput]
+        lappend lines [expr {([clock_arrival "[$cell getName]/[[[clock_input $cell] getMTerm] getName]"] \
+          - [clock_arrival "[[$source getInst] getName]/[[$source getMTerm] getName]"]) / $stages}]
+      }
+    }
+    if {[llength $lines]} {
+      set ::line_stage [expr {[tcl::mathop::+ {*}$lines] / [llength $lines]}]
+    }
+    puts [format "Balance pass %d: %.3f ns for each delay buffer, %.3f ns for each buffer of a reach line" \
+      $pass $stage $::line_stage]
 
     # each root's registers, the delay from its bare clock pin to their mean, and
     # its candidate feeds
@@ -1002,6 +1034,7 @@ source $::env(FLOW_DIR)/macro_pins.tcl
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+set sram_feeds {}
 foreach entry $::sram_clock_pins {
   lassign $entry macro_name pin register_name gate_name
   set macro [$block findInst $macro_name]
@@ -1054,6 +1087,10 @@ foreach entry $::sram_clock_pins {
     }
   }
   set name "[string map {/ _ . _} $macro_name]_${pin}_clock"
+  if {$feed_net ne $leaf} {
+    dict set sram_feeds "$macro_name/$pin" [list [expr {$gate_name ne "" ? $gate_name : $name}] $name \
+      [$domain getName] $register_name [$port_net getName]]
+  }
   set distance [net_distance $best $pin_x $pin_y]
   set feed_net [reach_line $best $pin_x $pin_y $name]
   if {$gate_name ne ""} {
@@ -1079,6 +1116,111 @@ foreach entry $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   puts [format "SRAM clock pin %s/%s on %s (%s) from %s %.0f um away, beside %s" \
     $macro_name $pin $name [$master getName] [$best getName] $distance $register_name]
+}
+
+# Each pin is then timed, and a pin more than 0.1 ns off its aim (its register's
+# arrival, held within CTS_SRAM_SPREAD of the mean) is fed again, in two passes.
+# The line in front of it counts with its own measured delay for each of its
+# buffers instead of CTS_FEED_STAGE, and an early pin may get delay buffers. At
+# the tree stage of run P16, before this step, four pins fed over lines of 640 to
+# 1,000 um came out 0.57 to 0.90 ns after the mean at ss: the lines were slower
+# than their estimate.
+proc sram_feed_cells {cell stem} {
+  set cells {}
+  set net [[clock_input $cell] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" \
+    && ([string match ${stem}_reach_* [[[$net getFirstOutput] getInst] getName]] \
+    || [string match ${stem}_delay_* [[[$net getFirstOutput] getInst] getName]])} {
+    set driver [[$net getFirstOutput] getInst]
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $cells $net]
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  set moved 0
+  dict for {pin_name data} $sram_feeds {
+    lassign $data cell_name stem domain_name register_name port_name
+    if {![dict exists $means $port_name]} {
+      dict set means $port_name [mean_arrival [lindex [tree_below [$block findNet $port_name]] 1]]
+    }
+    set mean [dict get $means $port_name]
+    set spread $::env(CTS_SRAM_SPREAD)
+    set aim [expr {min(max([clock_arrival "$register_name/CLK"], $mean - $spread), $mean + $spread)}]
+    set actual [clock_arrival $pin_name]
+    set error [expr {$actual - $aim}]
+    if {abs($error) < 0.1} {
+      continue
+    }
+    set cell [$block findInst $cell_name]
+    set input [clock_input $cell]
+    set input_pin "[$cell getName]/[[$input getMTerm] getName]"
+    lassign [sram_feed_cells $cell $stem] cells feed
+    set stages 0
+    set delays 0
+    foreach line_cell $cells {
+      if {[string match *_reach_* [$line_cell getName]]} {
+        incr stages
+      } else {
+        incr delays
+      }
+    }
+    set feed_driver [$feed getFirstOutput]
+    set line [expr {[clock_arrival $input_pin] - [clock_arrival "[[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]"]}]
+    set per_stage [expr {$stages ? max(($line - $delays * $::delay_stage) / $stages, 0.05) : $::line_stage}]
+    set through [expr {$actual - [clock_arrival $input_pin]}]
+    lassign [iterm_center $input] x y
+    set best ""
+    foreach net [internal_nets [lindex [tree_below [$block findNet $domain_name]] 0]] {
+      if {[own_feed_net $net] || ($net ne $feed && [extra_loads $net] >= $::env(CTS_FEED_LOADS))} {
+        continue
+      }
+      set output [$net getFirstOutput]
+      set distance [net_distance $net $x $y]
+      set reach_delay [expr {$distance <= $::env(CTS_FEED_REACH) ? 0 : ceil($distance / $::env(CTS_FEED_SPACING)) * $per_stage}]
+      set arrival [clock_arrival "[[$output getInst] getName]/[[$output getMTerm] getName]"]
+      for {set delay 0} {$delay <= $::env(CTS_DELAY_BUFFERS)} {incr delay} {
+        set score [expr {abs($arrival + $reach_delay + $delay * $::delay_stage + $through - $aim) + $distance * 1e-3}]
+        if {$best eq "" || $score < $best_score} {
+          set best [list $net $delay $distance]
+          set best_score $score
+        }
+      }
+    }
+    lassign $best net delay distance
+    $input disconnect
+    foreach line_cell $cells {
+      odb::dbNet_destroy [[$line_cell getFirstOutput] getNet]
+      odb::dbInst_destroy $line_cell
+    }
+    set shown [$net getName]
+    set net [reach_line $net $x $y $stem]
+    for {set step 1} {$step <= $delay} {incr step} {
+      set net [add_buffer ${stem}_delay_$step $::env(CTS_DELAY_BUFFER) $net $x $y]
+    }
+    $input connect $net
+    incr moved
+    puts [format "SRAM clock pin %s, pass %d: %+.3f ns off its aim, fed again from %s %.0f um away through %d delay buffers (line %.3f ns a buffer)" \
+      $pin_name $pass $error $shown $distance $delay $per_stage]
+  }
+  if {!$moved} {
+    break
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set means {}
+dict for {pin_name data} $sram_feeds {
+  lassign $data cell_name stem domain_name register_name port_name
+  if {![dict exists $means $port_name]} {
+    dict set means $port_name [mean_arrival [lindex [tree_below [$block findNet $port_name]] 1]]
+  }
+  puts [format "SRAM clock pin %s: %+.3f ns from the mean of %s" $pin_name \
+    [expr {[clock_arrival $pin_name] - [dict get $means $port_name]}] $port_name]
 }
 
 # Registers on trunk nets
