@@ -3,6 +3,11 @@
 # make runs it in rounds, each on the parasitics that flow/extract.tcl took from
 # the round before, and a round that finds nothing to repair copies its input.
 
+# The timing and repairs run on one thread: run P16's third round stopped while
+# the timer, on 12 threads, seeded the arrivals of the port budgets' reference
+# pins (ORD-2018, "Pin is not ITerm or BTerm"), and the same database timed
+# cleanly on one. Detailed routing takes every thread again.
+set_thread_count 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ROUND_INPUT) 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -325,6 +330,7 @@ set net_count [llength [$block getNets]]
 # detailed routing of the changed nets, with the DRT-1231 retry
 set log_stem $::env(RUN_LOG_NAME_STEM)
 set log_file [file join $::env(LOG_DIR) $log_stem.log]
+set_thread_count $::env(NUM_CORES)
 incr rerouted [eco_detailed_route $log_file $::env(REPORTS_DIR)/${log_stem}_drc.rpt]
 
 # Rerouted nets can break the antenna rule again, so the repair and routing of
