@@ -389,14 +389,17 @@ north through the west half of its strip and back south through the east half, s
 its ends lie near the south edge, and its two ports are placed on the edge beside them. In
 the functional mode a scan port keeps the 10 ns budget of every other port, which leaves
 under 2 ns at 82 MHz for the wire between the port and the chain's end. Each synchronizer's
-second stage follows its first stage in the same chain. Neither end of a chain is a flop on an
-SRAM pin's net or within 150 um of an SRAM clock pin, because those flops share the macros'
-part of the tree. The chain's first place goes to the eligible flop nearest the chain's pin
-edge, and its last place to the last eligible flop along the chain. Before run P16 the first
-eligible flop along the chain took the first place, and in run P14 that put chain 0's first
-flop 956 um north of ``scan_in[0]``, whose wire then cost its setup 0.78 ns at ss. The
-nearest eligible flop is not always nearer: in P16 the heads stand 411 to 968 um from their
-edges, since the SRAM read registers fill the south band under the macros. Each
+second stage follows its first stage in the same chain. No synchronizer stage ends a chain.
+The chain's first place goes to the flop nearest the chain's pin edge, and its last place to
+the last eligible flop along the chain. Until run P16 no flop on an SRAM pin's net or within
+150 um of an SRAM clock pin could end a chain either, since such a flop once shared its leaf
+with the macro's clock pin, which arrived late (run P6). Each SRAM clock pin now has a leaf of
+its own (see Clock trees), and the clock report holds that no chain end shares a leaf with a
+macro, so that rule went: it kept every end off the south band, where the SRAM read registers
+stand under the macros, and in P16 the ends stood 411 to 987 um from their pins, where
+``scan_in[6]`` missed setup by 0.11 ns at ss. Without it, the heads of chains 0, 2, 3 and 6
+can stand 75 to 94 um from the edge on P16's placement; chains 1, 4, 5 and 7 have no flop
+nearer than about 410 to 660 um. Each
 ``scan_in`` port drives its chain through a buffer beside the pin, so that hold repair has a
 net to delay. ``flow/scan_stitch.tcl`` writes
 the order to ``scan_chains.txt`` beside the database, where the floorplan check and the scan

@@ -216,76 +216,23 @@ foreach order $chains {
 }
 set chains $ordered
 
-# Neither end of a chain may sit where the clock tree will put an SRAM clock
-# pin on the same leaf: that leaf carries the macro's clock pin as well and
-# arrives late, up to 0.8 ns after the mean arrival that the scan ports' budgets
-# count from (run P6, hold from scan_in -0.553 ns at ss). A flop within 150 um
-# of an SRAM clock pin (Manhattan), or on an SRAM pin's net through
-# buffers, ends no chain, and neither does a synchronizer stage. The nearest
-# eligible flop along the chain takes the end position, so the chain keeps its
-# flops and gains one hop.
-set ::sram_end_keepout [dbu 150]
-set ::sram_clock_points {}
-set ::sram_pin_flops {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$macro getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set box [$iterm getBBox]
-    if {[regexp {^clk[01]$} $pin]} {
-      lappend ::sram_clock_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set net [$iterm getNet]
-    if {![regexp {^(dout|din|addr|csb|web|wmask)} $pin] || $net eq "NULL"} {
-      continue
-    }
-    set nets [list $net]
-    for {set hop 0} {$hop < 3 && [llength $nets]} {incr hop} {
-      set next {}
-      foreach hop_net $nets {
-        foreach other [$hop_net getITerms] {
-          set cell [$other getInst]
-          set master [[$cell getMaster] getName]
-          if {[regexp {^sky130_fd_sc_hd__se?df} $master]} {
-            dict set ::sram_pin_flops [$cell getName] 1
-          } elseif {[regexp {__(buf|inv|clkbuf)_} $master]} {
-            foreach output [$cell getITerms] {
-              if {$output ne $other && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
-                lappend next [$output getNet]
-              }
-            }
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-}
-if {![llength $::sram_clock_points]} {
-  error "scan_stitch: no SRAM clock pin found"
-}
-
+# No synchronizer stage ends a chain. Until run P16 no flop on an SRAM pin's net or
+# within 150 um of an SRAM clock pin did either, since such a flop once shared its
+# leaf with the macro's clock pin, which arrived late (run P6, hold from scan_in
+# -0.553 ns at ss). Each SRAM clock pin now has a leaf of its own beside the pin
+# (flow/cts_repair.tcl), and the clock report holds that no chain end shares a
+# leaf with a macro. The rule had kept every chain end off the south band, where
+# the SRAM read registers stand under the macros: in P16 the ends stood 411 to
+# 987 um from their pins, and scan_in[6] missed setup by 0.11 ns at ss over that
+# wire.
 proc end_eligible {inst} {
-  set name [$inst getName]
-  if {[dict exists $::sram_pin_flops $name] || [regexp {(^|/)(u_\w*sync|u_core_reset|u_port_reset)/} $name]} {
-    return 0
-  }
-  lassign [centre $inst] x y
-  foreach point $::sram_clock_points {
-    if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) < $::sram_end_keepout} {
-      return 0
-    }
-  }
-  return 1
+  return [expr {![regexp {(^|/)(u_\w*sync|u_core_reset|u_port_reset)/} [$inst getName]]}]
 }
 
 # The head is the eligible flop nearest the chain's pin edge (the south edge, the
 # north for the reg_clk chain), the earliest along the chain among equals: in
 # run P14 the first eligible flop along chain 0 stood 956 um north of its pin,
-# past the SRAM read-data flops of the south-west macro, and the wire from
-# scan_in[0] cost its setup 0.78 ns at ss.
+# and the wire from scan_in[0] cost its setup 0.78 ns at ss.
 set ordered {}
 set chain 0
 set die_box [$block getDieArea]
@@ -312,7 +259,7 @@ foreach order $chains {
     }
   }
   if {$first < 0 || $last < 0} {
-    error "scan_stitch: chain $chain has no two flops clear of the SRAM clock leaves"
+    error "scan_stitch: chain $chain has no two flops that may end it"
   }
   set head [lindex $order $first]
   set tail [lindex $order $last]
