@@ -144,8 +144,10 @@ run is still to come says so.
        registers, every subtree fed by arrival.
      - Run P14's routed base: clock power 21.6 to 10.6 mW, no ``clkbuf_16`` leaves and no
        balancing loads (estimate); its spread (1.62 ns at ss) and clock-net slew still fail
-       the aims and the electrical check. Clock report and power check of the release run,
-       still to come.
+       the aims and the electrical check. Run P16's routed base, with drivers sized by slew:
+       spread 1.07 ns at ss, 20 clock pins over the slew limit (P14: 142), all on one net,
+       sign-off's clocks check passed, 83.8 mW in all (estimate). Clock report and power
+       check of the release run, still to come.
    * - C2
      - Only four gates, while the workload leaves 3,856 idle-weighted flops outside them and
        the SRAM ports clocked on every edge.

@@ -703,9 +703,10 @@ Aims
 ~~~~
 
 The figures below are measured on every register clock pin. Release 1.0's tree is given
-for comparison, and the last column gives run P14's routed base (clock report and power
-check), whose tree had the gate copies and reach lines but not yet the limit of feeds on a
-net; the aims are not met there.
+for comparison, and the last columns give the routed bases of runs P14 (gate copies and
+reach lines, before the limit of feeds on a net) and P16 (with the sizing by slew, before
+the SRAM pins were fed again by arrival), from the clock report and the power check; the
+aims are not met there.
 
 .. list-table::
    :header-rows: 1
@@ -715,42 +716,50 @@ net; the aims are not met there.
      - aim
      - reason
      - P14, routed
+     - P16, routed
    * - ``clk`` insertion delay, ss
      - 3.16 to 3.90 ns
      - about 3.5 ns
      - about ten stages of 0.35 ns from pin to leaf; the port budgets count from the mean
        arrival, so the delay itself costs no slack
      - 5.06 to 6.68 ns
+     - 5.05 to 6.12 ns
    * - ``clk`` spread of arrivals, ss and ff
      - 0.74 ns and 0.32 ns
      - under 0.5 ns and 0.25 ns
      - equal trunk paths and alike tap trees leave the trees below the taps and the gates'
        feeds; less spread means fewer hold buffers and less setup lost across taps
      - 1.62 ns and 0.66 ns
+     - 1.07 ns and 0.52 ns
    * - ``reg_clk`` spread of arrivals, ss
      - 0.13 ns
      - under 0.3 ns
      - one small tree in the north band
      - 0.15 ns
+     - 0.16 ns
    * - SRAM clock pin against the registers' mean
      - -0.41 to +0.38 ns
      - within 0.5 ns
      - the allowance that sign-off gives registers at ports beside macros
      - -0.39 to +0.84 ns (five pins over 0.5 ns)
+     - -0.42 to +0.92 ns (one pin over 0.5 ns)
    * - chain ends against the mean
      - within 0.32 ns
      - within 0.5 ns
      - the scan ports' budgets count from the mean arrival
      - -0.36 to +0.05 ns
+     - -0.35 to +0.48 ns
    * - ``clk`` tree cells
      - 1,260 buffers (798 ``clkbuf_16``)
      - about 600, two thirds of them ``clkbuf_8`` leaves
      - one leaf for every 15 to 20 sinks, about a tenth as many buffers above them
      - 1,435 buffers and 78 gates
+     - 1,745 buffers and 74 gates
    * - ``clk`` tree cell area
      - about 25,000 um2
      - about 10,000 um2
      - smaller cells and fewer of them
+     - not measured
      - not measured
    * - clock network power at tt
      - 21.6 mW, 19.9 mW of it in ``clkbuf_16``
@@ -758,6 +767,7 @@ net; the aims are not met there.
      - the clock pins and wires stay (about 6 mW), the buffers' internal power falls by
        about three quarters
      - 10.6 mW (estimate)
+     - not read by part; 83.8 mW in all (estimate)
 
 ``scripts/clock_report.tcl`` reports the timing figures on the routed design.
 

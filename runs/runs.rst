@@ -150,6 +150,38 @@ rest on their typical-only Liberty and are estimates.
      -
      - 27 clock pins over 0.75 ns at ss after the tree
      - p14_gate_copies.rst
+   * - P16
+     - from synthesis to the GDS on the frozen outline: clock drivers sized by slew, port
+       registers behind gates, far registers on their own leaves; closure ECO of two rounds
+       (the third stopped in the timer); ``make signoff`` without ``--record``
+     - -0.107 (``scan_in[6]`` into a chain head)
+     - -0.268
+     - +0.001
+     - 0
+     - clean
+     - 46.2% used routed; 83.8 mW (goal 110); 20 clock pins over 0.75 ns at ss, on one
+       net; ``clk`` spread 1.07 ns at ss
+     - p16_clock_slew.rst
+   * - P17
+     - P16's placement, SRAM pins fed again by measured arrival and feed lines scored at
+       their measured delay, to global route
+     - -0.23 at global route (``scan_in`` into a chain head)
+     - -0.30
+     - -0.09
+     - 0
+     -
+     - SRAM pins within -0.22 to +0.30 ns of the mean at the tree stage
+     - p16_clock_slew.rst
+   * - P18
+     - chain ends allowed on the SRAM read registers, to global placement with the
+       floorplan check
+     -
+     -
+     -
+     -
+     -
+     - chain heads of chains 0, 2, 3 and 6 within 96 um of the edge; floorplan check passes
+     - p16_clock_slew.rst
 
 Release 1.0's database was rebuilt at its release commit for release 1.1's power reading,
 with the same closure ECO rounds and sign-off figures as P10 (setup +0.008 ns, hold

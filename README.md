@@ -61,7 +61,7 @@ estimates.
 The register-to-register figure comes from `scripts/path_groups.tcl` on release 1.0's
 database rebuilt at its release commit, which gave the same sign-off figures as P10 (setup
 +0.008 ns, hold +0.084 ns, 126.2 mW). Bench figures come from the bench check of the same
-sign-off run. Runs P1 to P15 are recorded in
+sign-off run. Runs P1 to P18 are recorded in
 [runs/](runs/runs.rst).
 
 ## Status
@@ -72,33 +72,55 @@ Release 1.1 so far, on main:
   reason of the power report. The locked bench, coverage, mutants (the same five survivors as
   1.0) and the four-state runs pass on the gated RTL, and the second stepping's patch still
   applies and its bench passes.
-- Power: run P14, the first 1.1 base routed to its GDS, reads 81.7 mW in sign-off's power
-  check against the goal of 110 mW (release 1.0: 126.2 mW): macros 71.6 to 48.1 mW,
-  clock 21.6 to 10.6, sequential 21.0 to 11.2, combinational 11.9 to 11.8. It is an estimate,
-  since the SRAMs' share rests on their typical-only views, and P14 is not signed off.
+- Power: sign-off's power check reads 83.8 mW on run P16's base (the first full run on the
+  frozen outline) and 81.7 mW on P14's, against the goal of 110 mW (release 1.0: 126.2 mW);
+  P14 by part: macros 71.6 to 48.1 mW, clock 21.6 to 10.6, sequential 21.0 to 11.2,
+  combinational 11.9 to 11.8. These are estimates, since the SRAMs' share rests on their
+  typical-only views, and neither run is signed off.
 - Clock tree: each gate gets a copy at each group of its registers, and every subtree is fed
-  by arrival (plan, Clock trees). Sign-off's equivalence, drc and lvs passed on P14 with
-  its 31 gate copies. P14 still fails three checks, all from the tree: 142 clock pins over the 0.75 ns
-  slew limit at ss where feeds load the builder's nets (electrical), `scan_in[0]` into a
-  register behind a gate copy at -0.426 ns (slack), and one register clock pin at 253 ps at
-  tt (clocks). Its `clk` spread is 1.62 ns at ss, against an aim of 0.5 ns. Run P15 limited
-  the feeds on a net and still had 27 pins over at the tree stage. This is the next work,
-  then the release run.
-- Outline: the floorplan now holds release 1.0's core; P14 and P15 ran before that fix on a
-  die 0.6% smaller, taken from the gated netlist's estimate.
+  by arrival (plan, Clock trees). Run P14 failed three checks, all from the tree. Run P16
+  sized every clock driver by its
+  net's slew at ss, cut the builder's heaviest nets, gave early gated port registers delay
+  buffers and far free registers leaves of their own: the clock pins over the 0.75 ns slew
+  limit at ss went from 142 to 20, all on one reach line's net that the router loaded with
+  18 antenna diodes, and sign-off's clocks check (clock-pin slew at tt, port registers)
+  passed. `make signoff` on P16 (without `--record`) gave 27 passed checks on the base, drc
+  and lvs among them, and failed slack, electrical and record (the figures moved on
+  purpose); the second stepping failed the same two timing checks. P16 still misses setup
+  on three `scan_in` paths into chain heads (worst -0.107 ns at ss, `scan_in[6]`), whose
+  registers came out up to 0.7 ns before the reference register on the routed database,
+  and its SRAM pins came out up to +0.9 ns from the mean at the tree stage.
+  Two later changes, tried on P16's placement to global route (trials T5, T6 and run P17),
+  feed each SRAM pin again by its measured arrival and score the feed lines at their
+  measured delay: every SRAM pin within -0.24 to +0.31 ns of the mean and the subtrees
+  within -0.08 to +0.34 ns of the target at the tree stage; P17's global route has no
+  overflow, setup -0.23 ns (`scan_in` into a chain head) and hold -0.09 ns before the
+  closure ECO. Chain ends may now sit on the SRAM read registers again (plan, Scan), which
+  brings four chains' heads from 560 to 970 um to under 100 um of their pins; that change
+  has run through global placement only (P18).
+- Outline: the floorplan holds release 1.0's core; P16 ran on it (die 3,076.02 x 1,933.92 um,
+  45% used after placement); P14 and P15 ran on a die 0.6% smaller, taken from the gated
+  netlist's estimate.
 - Spare gates: 74 clusters (814 gates) placed after the repair sweep; the floorplan check
   passed on P14's placed and routed base, none in the second stepping's room.
 - `scan_enable` is now timed in shift mode: on release 1.0's database shift setup from it is
   +31.956 ns and hold +0.541 ns (`signoff run --only timing`).
-- Second stepping: the unchanged ECO script on P14's routed base added 19 cells and moved
-  none; its equivalence with the patched RTL and sign-off's frozen check passed, and it fails
-  the same three checks as the base.
-- Not yet run for 1.1: a full sign-off of either revision in one run (on P14's base every
-  layout check ran, drc and lvs passing in a run of their own; the second stepping's drc and
-  lvs were not run), the scan shift simulation of a 1.1 netlist, and the release run. Release 1.1 is made by one `make signoff
-  SIGNOFF_FLAGS=--record` at one commit from an empty build folder, then `make release`
-  (`signoff run --release` on both revisions) in the same checkout, and a commit that adds
-  only the records, figures, pictures and this README.
+- Second stepping: the unchanged ECO script on P16's routed base added 19 cells, moved none
+  and rerouted 21 nets; its equivalence with the patched RTL, sign-off's frozen check and lvs
+  passed, and it fails the same two timing checks as the base.
+- Closure ECO: two faults of the timer stopped P16's ECO (a freed path end, then a crash
+  while seeding arrivals on 12 threads); the script now reads its hold ends out first and
+  times on one thread. P16 took its second round's result by hand (run record).
+- Run on 1.1 netlists: the four-state runs and the scan shift simulation of P14's and P16's
+  final netlists pass, all eight chains.
+- Not yet run for 1.1: a sign-off of the code now on main (the tree's later steps and the
+  chain-end change ran only to global route and global placement, P17 and P18), and the
+  release run. Release 1.1 is made by one `make signoff SIGNOFF_FLAGS=--record` at one
+  commit from an empty build folder, then `make release` (`signoff run --release` on both
+  revisions) in the same checkout, and a commit that adds only the records, figures,
+  pictures and this README. P16's stage times (synthesis to GDS about 3 h 50 min with the
+  ECO's restart, sign-off about 1 h 50 min for both revisions) leave little room for the
+  release run in one session's landing window.
 
 Known from release 1.0 and still open: the closure ECO reads the `scan_in` paths about
 0.12 ns worse than sign-off, because with both corners loaded it picks another reference
