@@ -194,6 +194,14 @@ commits were kept out of it, so that no stage would rerun.
        netlist pass
      -
 
+.. image:: p16_clock_tree.png
+
+P16's routed ``clk`` and ``reg_clk`` trees over the floorplan (``p16_clock_tree.png``,
+drawn from the final database by ``scripts/clock_tree_picture.tcl`` and ``.py``): the
+levels are coloured from the pin, the gates are diamonds and the SRAM clock pins open
+squares. The long lines from the trunk are the feed lines and delay chains of the subtrees
+and gates fed by arrival.
+
 Why the ``scan_in`` paths miss
 ------------------------------
 
