@@ -255,4 +255,6 @@ Main at the commit "Scan chains may end on SRAM read registers again", in P17's 
 through global placement and the floorplan check, on 4 threads. The heads of chains 0, 2 and
 3 stand 76.6 um from the south edge and chain 6's 95.6 um (P16: 561 to 966 um); chains 1,
 4, 5 and 7 keep 411 to 658 um, since their strips hold no flop nearer. Every item of the
-floorplan check passed (scan chains 830, 830, 830, 829, 829, 829, 829 and 374 flops).
+floorplan check passed (scan chains 830, 830, 830, 829, 829, 829, 829 and 374 flops), and
+sign-off's early checks on the placed database passed (exceptions, constrained, sdc,
+placement).
