@@ -153,7 +153,7 @@ commits were kept out of it, so that no stage would rerun.
      - second stepping
    * - verdict
      - SIGNOFF FAIL: 27 passed; failed: slack, electrical, record
-     - slack and electrical fail as on the base; the rest as listed below
+     - SIGNOFF FAIL: 28 passed; failed: slack, electrical, record
    * - slack
      - setup -0.107 ns at ss, ``scan_in[6]`` into the head of chain 6; 4 of 13,658
        endpoints miss, by 0.268 ns in all, all ``scan_in`` paths into chain heads
@@ -177,7 +177,7 @@ commits were kept out of it, so that no stage would rerun.
      -
    * - drc, lvs
      - pass (3,512 s and 2,267 s)
-     - lvs pass; drc ran to the end of the run
+     - pass (3,563 s and 2,237 s)
    * - equiv, frozen
      - equiv pass
      - equiv and frozen pass; the unchanged ECO script added 19 cells, moved none, and
@@ -201,6 +201,43 @@ drawn from the final database by ``scripts/clock_tree_picture.tcl`` and ``.py``)
 levels are coloured from the pin, the gates are diamonds and the SRAM clock pins open
 squares. The long lines from the trunk are the feed lines and delay chains of the subtrees
 and gates fed by arrival.
+
+Excerpts of P16's base (``scripts/path_groups.tcl`` and ``scripts/power_parts.tcl``, run by
+``make signoff``): the worst path of each group, in ns (setup at ss, hold at ff, functional
+mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup
+     - hold
+   * - register to register on ``clk``
+     - +1.625
+     - +0.060
+   * - register to register on ``reg_clk``
+     - +33.054
+     - +0.172
+   * - SRAM reads / writes
+     - +3.845 / +7.066
+     - +6.045 / +0.078
+   * - clock gate enables
+     - +5.231
+     - +0.159
+   * - scan chain hops
+     - +7.830
+     - +0.054
+   * - sample inputs / result outputs
+     - +3.901 / +3.337
+     - +0.236 / +0.485
+   * - scan inputs / scan outputs
+     - -0.107 / +0.062
+     - +0.009 / +0.209
+
+Clock power by part at tt on the workload (estimate), P14 then P16: buffers' internal
+4.23 to 5.48 mW, wires 3.81 to 4.41, register clock pins 1.39 to 1.39, buffer pins 0.83 to
+1.08, gates 0.20 to 0.27; in all 10.58 to 12.66 mW. The larger drivers, the cut nets and
+the longer delay chains cost about 2 mW; the total of 83.8 mW stays inside the goal.
 
 Why the ``scan_in`` paths miss
 ------------------------------

@@ -129,7 +129,7 @@ sign-off; equivalent mutants are argued in the design review without a proof.
 
 CI runs `make ci` from `.ci/run`: the lock, design, bench, coverage and mutant checks on the
 RTL, then the flow through global placement with the floorplan check and sign-off's early
-checks. Its last landing took 2,738 s (46 minutes) in all, global placement most of it. The
+checks. Its last landing took 2,570 s (43 minutes) in all, global placement most of it. The
 project aims at 20 minutes and does not reach it.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
