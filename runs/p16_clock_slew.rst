@@ -17,7 +17,7 @@ Scan chain heads
 ----------------
 
 The chain's first place now goes to the eligible flop nearest its pin edge. It helped
-less than hoped: the heads stand 411 to 968 um from their edges (chain 0: 968 um, as in
+less than hoped: the heads stand 411 to 968 um from their edges (chain 0: 968 um; 956 um in
 P14), since the SRAM read registers under the south macro row are not eligible and no
 other flop stands nearer. At the tree stage the heads came out -0.09 to +0.20 ns from the
 mean at ss, and the ends -0.20 to +0.38 ns.
