@@ -141,7 +141,7 @@ Sign-off (P16)
 --------------
 
 ``make signoff`` without ``--record``, in the same checkout, on 7 threads for each
-revision, from 22:51 to about 00:40 (the second stepping was built beside the base's
+revision, from 22:51 to 00:28 (the second stepping was built beside the base's
 sign-off). The clock tree steps in the working tree were those that P16 ran; the later tree
 commits were kept out of it, so that no stage would rerun.
 
@@ -192,7 +192,9 @@ commits were kept out of it, so that no stage would rerun.
        clock report fails ``sram_clock_pins`` (``u_soft_buffer`` port 1 +0.92 ns at ss,
        fixed at the tree stage by T5); four-state and scan shift simulation of the final
        netlist pass
-     -
+     - clock report fails on the same SRAM pin; four-state runs on the patched RTL and the
+       scan shift simulation of its final netlist pass; ``make signoff`` ended at 00:28
+       with exit 1
 
 .. image:: p16_clock_tree.png
 

@@ -119,7 +119,7 @@ Release 1.1 so far, on main:
   commit from an empty build folder, then `make release` (`signoff run --release` on both
   revisions) in the same checkout, and a commit that adds only the records, figures,
   pictures and this README. P16's stage times (synthesis to GDS about 3 h 50 min with the
-  ECO's restart, sign-off about 1 h 50 min for both revisions) leave little room for the
+  ECO's restart, sign-off 1 h 37 min for both revisions) leave little room for the
   release run in one session's landing window.
 
 Known from release 1.0 and still open: the closure ECO reads the `scan_in` paths about
