@@ -119,8 +119,8 @@ Release 1.1 so far, on main:
   commit from an empty build folder, then `make release` (`signoff run --release` on both
   revisions) in the same checkout, and a commit that adds only the records, figures,
   pictures and this README. P16's stage times (synthesis to GDS about 3 h 50 min with the
-  ECO's restart, sign-off 1 h 37 min for both revisions) leave little room for the
-  release run in one session's landing window.
+  ECO's restart, sign-off 1 h 37 min for both revisions) put the recording run at about
+  5 h 30 min, and the `--release` pass after it at about 1 h 40 min more.
 
 Known from release 1.0 and still open: the closure ECO reads the `scan_in` paths about
 0.12 ns worse than sign-off, because with both corners loaded it picks another reference
