@@ -105,14 +105,18 @@ def crc_check_forward(bits):
 
 
 def crc_check_reversed(bits):
-    """Check as the traceback does it: bits 249 down to 0 through x^16 + x^11 + x^4 + 1."""
+    """Check as the traceback does it: bits 249 down to 0 through x^16 + x^11 + x^4 + 1.
+
+    The all-zero word, which a pass of erasures decodes to, never counts as passed."""
     register = 0
+    ones = 0
     for index in range(CRC_COVERED_BITS + CRC_BITS - 1, -1, -1):
         feedback = ((register >> 15) & 1) ^ int(bits[index])
+        ones |= int(bits[index])
         register = (register << 1) & 0xFFFF
         if feedback:
             register ^= RECIPROCAL_POLYNOMIAL
-    return register == 0
+    return register == 0 and ones == 1
 
 
 # convolutional encoder and QPSK

@@ -277,13 +277,15 @@ module register_file
     .sync_out (acknowledge_seen)
   );
 
-  // Not reset with the port, so STATUS and the resend decision see the core's real state from
-  // the first cycle after a port reset.
+  // Reset with the core and not with the port. A port reset then leaves the core's real state
+  // in view, and a core reset clears it at once, so no access is acknowledged on an answer
+  // given before that reset. The release cannot meet a rising input, because the core has no
+  // set until a resend has crossed over after it.
   synchronizer #(
     .WIDTH (1)
   ) u_settings_sync (
     .clk      (reg_clk),
-    .rst_n    (1'b1),
+    .rst_n    (core_rst_n),
     .async_in (core_has_settings),
     .sync_out (core_settings_seen)
   );

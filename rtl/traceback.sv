@@ -47,6 +47,7 @@ module traceback
   logic        crc_clear;
   logic        crc_shift;
   logic        remainder_zero;
+  logic        one_decoded;
   logic        word_done;
   logic [2:0]  word_index;
   logic [5:0]  word_base;
@@ -136,6 +137,16 @@ module traceback
     .remainder_zero (remainder_zero)
   );
 
+  // A pass whose soft values are all erasures decodes to the all-zero word, which the CRC
+  // accepts. We count a CRC as passed only when the covered bits hold at least one 1.
+  always_ff @(posedge clk) begin
+    if (crc_clear) begin
+      one_decoded <= 1'b0;
+    end else if (crc_shift && decoded_bit) begin
+      one_decoded <= 1'b1;
+    end
+  end
+
   assign crc_done = active && (phase == 9'(DATA_LAST + 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,7 +156,7 @@ module traceback
       weak_crc_write <= 1'b0;
     end else begin
       if (crc_done) begin
-        crc_ok <= arrival_valid && remainder_zero;
+        crc_ok <= arrival_valid && remainder_zero && one_decoded;
       end
       strong_crc_write <= crc_done && !pass_weak;
       weak_crc_write <= crc_done && pass_weak;
