@@ -208,7 +208,8 @@ is not applicable in a run that writes the record.
 Excerpts beside this record: ``p10_excerpts/timing.txt`` (worst setup at ss and worst hold
 at ff), ``p10_excerpts/electrical_antenna.txt`` and ``p10_excerpts/clock_report.txt``. The
 own scripts passed on the base revision: check_floorplan, clock_report, four_state_sim
-(single, core_reset, reg_reset) and scan_shift_sim (all eight chains).
+(single, core_reset, reg_reset, on the RTL) and scan_shift_sim (all eight chains of the final
+netlist).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -244,7 +245,8 @@ base's routed database; sign-off's ``eco_cells_changed`` is 13 (cells added, non
 does not count the 8 antenna diodes that the script's figure of 21 includes), against the
 specification's 300. Equivalence proved all 50 outputs, 6,168 registers and 445 macro inputs
 against the patched RTL's netlist. The own scripts passed on the second stepping too:
-clock_report, four_state_sim and scan_shift_sim (all eight chains). ``make signoff`` ended
+clock_report, four_state_sim (on the patched RTL) and scan_shift_sim (all eight chains of
+the final netlist). ``make signoff`` ended
 with exit 0 at 21:35, 6 h 21 min after the empty build folder's first step.
 
 Release runs

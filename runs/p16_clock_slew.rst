@@ -190,8 +190,8 @@ commits were kept out of it, so that no stage would rerun.
    * - own checks
      - floorplan check on the placed and routed base pass (spares 814 gates and 74 ties);
        clock report fails ``sram_clock_pins`` (``u_soft_buffer`` port 1 +0.92 ns at ss,
-       fixed at the tree stage by T5); four-state and scan shift simulation of the final
-       netlist pass
+       fixed at the tree stage by T5); four-state runs on the RTL and scan shift
+       simulation of the final netlist pass
      - clock report fails on the same SRAM pin; four-state runs on the patched RTL and the
        scan shift simulation of its final netlist pass; ``make signoff`` ended at 00:28
        with exit 1

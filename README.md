@@ -111,8 +111,8 @@ Release 1.1 so far, on main:
 - Closure ECO: two faults of the timer stopped P16's ECO (a freed path end, then a crash
   while seeding arrivals on 12 threads); the script now reads its hold ends out first and
   times on one thread. P16 took its second round's result by hand (run record).
-- Run on 1.1 netlists: the four-state runs and the scan shift simulation of P14's and P16's
-  final netlists pass, all eight chains.
+- Run on 1.1 netlists: the scan shift simulation of P14's and P16's final netlists passes,
+  all eight chains. The four-state runs take the RTL of each revision, not a netlist.
 - Not yet run for 1.1: a sign-off of the code now on main (the tree's later steps and the
   chain-end change ran only to global route and global placement, P17 and P18), and the
   release run. Release 1.1 is made by one `make signoff SIGNOFF_FLAGS=--record` at one
@@ -143,7 +143,7 @@ These cover what `signoff` does not measure. Each has been seen to fail on a bad
 | `scripts/check_floorplan.tcl` | utilization, macro orientation and keep-outs, ECO room at the slot buffers, spare gates (count against the placement's record, none in the ECO room), pin sides, routing layers, the eight chains traced from `scan_out` to `scan_in`; on the placed and on the routed base | pass (P10); on 1.1 (P12's tree database) pass |
 | `scripts/clock_report.tcl` | tree structure, insertion delay and spread of both clocks at both corners, SRAM clock pins against their registers, chain ends, utilization, on the routed database | pass on both revisions; base: clk 3.16 to 3.90 ns at ss, 1.27 to 1.59 ns at ff; reg_clk 1.38 to 1.51 ns at ss; chain ends within 0.32 ns of the mean |
 | `scripts/scan_shift_sim.sh` | a pseudo-random pattern shifted through every chain of the final netlist in Icarus with the kit's cell models | pass on both revisions, all eight chains |
-| `scripts/four_state_sim.sh` | no control output unknown after reset, in a four-state Icarus run of the RTL | pass on both revisions (single, core_reset, reg_reset runs) |
+| `scripts/four_state_sim.sh` | no control output unknown after reset, in a four-state Icarus run of each revision's RTL, not of a netlist | pass on both revisions' RTL (single, core_reset, reg_reset runs) |
 
 Reports for the run records, written by `make signoff` beside the checks:
 `scripts/path_groups.tcl` (worst setup at ss and hold at ff of each path group in each mode,
