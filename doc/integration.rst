@@ -70,6 +70,12 @@ after a core reset, so the chip's reset controller may reset the core alone. Aft
 ``reg_clk`` must run for the core to receive its first settings set; until then the core
 ignores slot starts.
 
+The first start accepted after a core reset sets the slot grid, and only a core reset moves
+it. A stray start that comes before the channelizer's first start therefore leaves every
+later slot start off the grid: the channelizer's starts are dropped, one counted in
+``OFF_GRID_STARTS`` each frame, until the core is reset again. Software recovers by resetting
+the core alone, after which the register file resends its set.
+
 Test
 ----
 
@@ -91,11 +97,11 @@ the interface specification lists. Pins, outline, supplies, clocks, port budgets
 scan chains are the same, so a chip floorplan and its constraints take either revision
 unchanged.
 
-In the layout the second stepping adds five logic gates and a buffer: an AND gate beside the
-subtractor's write request, fed from a buffer beside the scheduler's held CRC bit about
-750 um away, and two NOR gates, an AND gate with one inverted input and an OR gate beside the
-record register's bit 6. No base cell moves, no flop is added, the clock tree is
-untouched, and only the nets of the new gates are routed again. The Liberty views of the two
+The logic is an AND gate beside the subtractor's write request, fed from the scheduler's
+held CRC bit about 750 um away, and two NOR gates, an AND gate with one inverted input and an
+OR gate beside the record register's bit 6, with buffers that carry the inputs from distant
+drivers. In the layout of run P16 the second stepping adds 19 cells, by sign-off's count, and
+routes 21 nets again. No base cell moves, no flop is added and the clock tree is untouched. The Liberty views of the two
 revisions can differ by a few picoseconds on the ``res_data[6]`` arc.
 
 Rebuilding

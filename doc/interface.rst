@@ -139,15 +139,22 @@ Ports
      - north
      - chain 7, the register-port flops
 
-In functional mode ``scan_enable`` and ``scan_mode`` are low and ``scan_out`` is low.
+In functional mode ``scan_enable`` and ``scan_mode`` are low. In the delivered netlist each
+``scan_out[i]`` is driven through a buffer from the last flop of chain ``i``, with no gating,
+so in functional mode it follows that flop and is unknown until the flop first loads. Only
+the RTL, before the chains are stitched, ties ``scan_out`` low.
 
 Sample stream
 -------------
 
 The stream has no back-pressure. At most one sample arrives in each cycle. A slot is the
 start sample and the samples that follow it in the same frame, up to 512. Slot starts fall on
-a 1,024-cycle grid that the first start accepted after a core reset sets. The tag is read
-from the start sample only.
+a 1,024-cycle grid that the first start accepted after a core reset sets. Only a core reset
+moves the grid, so starts that lie off it are dropped until then. For example, a stray start
+before the channelizer's first start after a core reset sets the grid, and the
+channelizer's starts are then dropped as off the grid, one counted in ``OFF_GRID_STARTS``
+each frame. Software recovers by resetting the core alone, after which the register file
+resends its set. The tag is read from the start sample only.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +166,9 @@ from the start sample only.
    * - no start at a grid point
      - an empty frame; no record, nothing counted
    * - start off the grid
-     - the sample is dropped and ``OFF_GRID_STARTS`` counts it; the open slot, the grid
-       and the other slots' latency do not change; the record of the open slot has
-       its off-grid flag set
+     - the sample is dropped and ``OFF_GRID_STARTS`` counts it (``EXTRA_SAMPLES`` does not
+       count it, with or without a slot open); the open slot, the grid and the other slots'
+       latency do not change; the record of the open slot has its off-grid flag set
    * - start while the core has no settings set (after a core reset)
      - ignored and not counted; the first start after the set is latched sets the grid
    * - fewer than 512 samples by the end of the frame
@@ -315,11 +322,11 @@ An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` 
 block drops ``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
 
 Accesses to registers of the register file take three ``reg_clk`` cycles from request to
-acknowledge (four for the first access after ``reg_rst_n`` rises, while the port's reset
-synchronizer releases). Accesses that need the core (the commit and the counters) take the crossing
+acknowledge (four for an access raised in the first ``reg_clk`` cycle after ``reg_rst_n``
+rises, while the port's reset synchronizer releases). Accesses that need the core (the commit and the counters) take the crossing
 both ways and are acknowledged only once the core has answered. Writes to read-only
 addresses and reads of write-only ones are acknowledged and do nothing (reads return 0).
-Unmapped addresses behave the same.
+Unmapped addresses behave the same and take three ``reg_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +344,7 @@ Unmapped addresses behave the same.
    * - 0x01
      - ``STATUS``
      - RO
-     - 0x0000
+     - bits 7:4 0; bit 0 follows the core
      - bit 0: the core holds a settings set; bits 7:4: committed set number
    * - 0x04
      - ``UW_0``
@@ -373,7 +380,7 @@ Unmapped addresses behave the same.
      - ``LLR_SCALE``
      - RW
      - 0x0006
-     - bits 3:0: LLR scale
+     - bits 3:0: LLR scale; bits 15:4 read 0
    * - 0x0F
      - ``COMMIT``
      - WO
@@ -384,50 +391,60 @@ Unmapped addresses behave the same.
      - ``SLOTS``
      - RO, core
      - 0
-     - slots opened
+     - slots opened; counts a start from the 3rd cycle after it (offset 3)
    * - 0x11
      - ``RECORDS``
      - RO, core
      - 0
-     - records sent in full
+     - records sent in full; counts a record from the 2nd cycle after its last word
+       (4,520 cycles after the start sample)
    * - 0x12
      - ``SINGLES``
      - RO, core
      - 0
-     - slots with one arrival
+     - slots with one arrival; counts at the detector's result, from offset 995 of frame
+       ``k``
    * - 0x13
      - ``COLLISIONS``
      - RO, core
      - 0
-     - slots with two arrivals
+     - slots with two arrivals; counts at the detector's result, from offset 995 of frame
+       ``k``
    * - 0x14
      - ``STRONG_CRC_OK``
      - RO, core
      - 0
-     - strong passes whose CRC passed
+     - strong passes whose CRC passed; counts at the strong CRC check, from offset 807 of
+       frame ``k+1``
    * - 0x15
      - ``WEAK_CRC_OK``
      - RO, core
      - 0
-     - weak passes whose CRC passed
+     - weak passes whose CRC passed; counts at the weak CRC check, from offset 295 of frame
+       ``k+4``
    * - 0x16
      - ``SHORT_SLOTS``
      - RO, core
      - 0
-     - short slots
+     - short slots; counts at the slot frame's last cycle (offset 1,023), from offset 2 of
+       frame ``k+1``
    * - 0x17
      - ``EXTRA_SAMPLES``
      - RO, core
      - 0
-     - samples dropped as extra
+     - samples dropped as extra; counts a sample from the 3rd cycle after it
    * - 0x18
      - ``OFF_GRID_STARTS``
      - RO, core
      - 0
-     - starts dropped off the grid
+     - starts dropped off the grid; counts a start from the 3rd cycle after it
 
-Counters are 16 bits and wrap. A read takes a snapshot of one counter in the core. The
-shadow registers read back what was written, not the set in use.
+Counters are 16 bits and wrap. A read takes a snapshot of one counter in the core. Each
+counter steps a fixed number of cycles after its event, as the table gives with the frame
+offsets of slot ``k``, and a read whose snapshot falls in the cycle of a step may return
+either value. The
+shadow registers read back what was written (``LLR_SCALE`` only its bits 3:0), not the set
+in use.
 
 Resets and requests that meet
 -----------------------------
