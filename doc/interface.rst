@@ -462,7 +462,8 @@ Resets and requests that meet
      - not possible from the host, which waits for the commit's acknowledge; a resend in
        flight uses the committed copy and is not changed by the write
    * - counter read or commit while the core is in reset
-     - not acknowledged until the core is out of reset and has latched the resent set
+     - not acknowledged until the core is out of reset and has latched the resent set; the
+       access then runs again, so a counter read returns a value counted after the reset
    * - core reset alone, in traffic
      - slots in flight are dropped with no record; a record being sent stops; counters clear;
        the register file resends its committed set; starts are ignored until it is latched

@@ -185,7 +185,9 @@ forms ``c = C(o) >>> 4`` (arithmetic shift, 16 bits each part) and the power
 The unique word's own sidelobes stay below 9/128 of the peak, but with the payload that
 follows it a single burst's sidelobe power reaches about 4% of its peak. A single burst
 whose power exceeds about 24 times ``THRESHOLD_2 * 256`` can therefore report a false second
-arrival. The weak pass then decodes noise and its CRC fails, which the record shows.
+arrival. The weak pass then decodes the residual and its CRC fails, which the record shows.
+That includes a residual of exactly zero (a real gain at offset 0 and no noise), whose weak
+gain is 0 and whose pass decodes to the all-zero word.
 
 Fields of an arrival that is not valid are zero, and an arrival 2 never stands without an
 arrival 1. The search and the ratio's serial division finish by offset 1,000.
@@ -252,8 +254,13 @@ from 255 down to 0. It writes them as eight 32-bit words, word ``w`` holding bit
 
 The CRC is checked on the same reversed stream: bits 249 down to 0 go through the
 reciprocal polynomial ``x^16 + x^11 + x^4 + 1`` and must leave remainder zero, which is the
-same as the forward CRC-16/XMODEM check. If the pass's arrival is not valid, the decoded
-words are written as zero and the CRC result is 0.
+same as the forward CRC-16/XMODEM check. The CRC result is 1 only when the remainder is zero
+and at least one of bits 249 to 0 is 1. CRC-16/XMODEM accepts the all-zero word, and a pass
+whose LLRs are all zero decodes to exactly that word (an arrival with gain 0 at a threshold
+of 0, an ``LLR_SCALE`` of 0, or a false second arrival on a residual of zero), so the
+all-zero word is never reported as decoded. A burst whose header, payload and CRC are all
+zero is therefore reported as failed. If the pass's arrival is not valid, the decoded words
+are written as zero and the CRC result is 0.
 
 Re-estimator
 ------------
@@ -369,9 +376,11 @@ on ``clk`` being at least twice as fast as ``reg_clk``, which holds in functiona
 repeated set is the same set, and a repeated counter answer is dropped.
 
 A core access (a commit or a counter read) is acknowledged on the register port only if the
-core still holds a set when its transfer closes. Otherwise the register file resends the
-committed set and runs the access again, so a counter read that was open across a core
-reset returns a value counted after the reset. The set number counts commits modulo 16.
+core still holds a set when its transfer closes. The register side sees that level through a
+two-flop synchronizer that the core's reset clears at once, so it never sees the set from
+before a reset. Otherwise the register file resends the committed set and runs the access
+again, so a counter read that was open across a core reset returns a value counted after the
+reset. The set number counts commits modulo 16.
 
 Scan and clock gating
 ---------------------

@@ -70,6 +70,12 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets released through shift"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core's reset clears the register side's synchronizer of the core's has-a-set level at once, so no access is acknowledged on an answer from before the reset; the release comes while that level is low, since the core holds no set until a resend has crossed after it"
+
 # settings and counter crossing between reg_clk and clk
 [[crossing]]
 scheme = "synchroniser"
