@@ -51,8 +51,12 @@ it. Bench runs are named by their ``+test=`` argument.
        while the logic behind it is in reset.
      - high
      - Held crossing registers have no reset and load only with no transfer open; core
-       accesses are not acknowledged during core reset.
-     - ``core_reset``, ``reg_reset``
+       accesses are not acknowledged during core reset. The register side's synchronizer
+       of the core's has-a-set level is reset with the core, so an access whose answer came
+       before a core reset is run again after the resend.
+     - ``core_reset`` (a counter read and a commit with the core reset asserted in the
+       reg_clk cycles between the core's answer and the acknowledge, for 805 ns and for 2
+       clk cycles), ``reg_reset``
    * - R6
      - A core reset alone leaves the core on default settings while the register file
        keeps the programmed ones.

@@ -1119,7 +1119,8 @@ at which every record was correct.
    * - ``workload``
      - 16 back-to-back slots, single and collided; slot period and latency
    * - ``single``
-     - single bursts at offsets from -8 to +8
+     - single bursts at offsets from -8 to +8; clean bursts of real gain at offset 0 whose
+       false second arrival leaves a residual of zero (weak CRC bit and ``WEAK_CRC_OK`` at 0)
    * - ``collisions``
      - offsets at the extremes, near-equal power, a weak burst 12 dB down, a failed strong
        CRC, a full-scale single burst with its false second arrival
@@ -1132,11 +1133,15 @@ at which every record was correct.
    * - ``off_grid``
      - starts off the grid
    * - ``settings``
-     - three commits in traffic (a new unique word and LLR scale, then zero thresholds with
-       an all-zero slot and a faint burst), read-back of every shadow register, counter reads
+     - four commits in traffic (a new unique word and LLR scale, then zero thresholds with
+       an all-zero slot and a faint burst, then an LLR scale of 0 with a single burst and a
+       collision, none of whose CRCs may pass), read-back of every shadow register, counter
+       reads
    * - ``core_reset``
      - core reset alone in traffic and during an open commit, a start in the first cycle
-       after it, later slots on the resent set
+       after it, later slots on the resent set; a counter read and a commit with the core
+       reset asserted after the core's answer and before the acknowledge (no acknowledge
+       until the resend is latched, and a count from after the reset)
    * - ``reg_reset``
      - register-port reset alone in traffic and during an open commit, an access in the
        first cycle after it

@@ -54,6 +54,7 @@ READ_CHECK = 0x02
 READ = 0x03
 CORE_RESET = 0x10
 REG_RESET = 0x11
+CORE_RESET_IN_ACCESS = 0x12
 END = 0xFF
 
 # when each counter moves, as frame offsets after the slot's start
@@ -68,6 +69,7 @@ COUNTER_WINDOWS = {
 }
 REGISTER_ACCESS_CYCLES = 32
 CORE_ACCESS_CYCLES = 80
+RESET_ACCESS_CYCLES = 400
 
 NOISE = 40.0
 
@@ -125,6 +127,23 @@ def strong_fails(result, slot):
 
 def false_second_arrival(result, slot):
     return result["detection"]["count"] == 2 and result["strong_crc"] and not result["weak_crc"]
+
+
+def false_arrival_on_zero_residual(result, slot):
+    """A false second arrival whose subtraction leaves exactly zero, so that the weak pass
+    reads nothing but erasures."""
+    return (false_second_arrival(result, slot)
+            and not result["residual_i"].any() and not result["residual_q"].any()
+            and not result["weak_llr"][0].any() and not result["weak_llr"][1].any())
+
+
+def erased_single(result, slot):
+    return result["detection"]["count"] == 1 and not np.any(result["strong_llr"])
+
+
+def erased_collision(result, slot):
+    return (result["detection"]["count"] == 2 and not np.any(result["strong_llr"])
+            and not np.any(result["weak_llr"]))
 
 
 def zero_power_pair(result, slot):
@@ -229,6 +248,24 @@ class Run:
         self.last_draw = (description, settings)
         return samples, description
 
+    def draw_real_gain(self, gain, settings, want, description="", attempts=60):
+        """Samples of one burst at offset 0 with the gain gain + 0j and no noise, with the
+        payload redrawn until the model's result meets want."""
+        for attempt in range(attempts):
+            rng = np.random.default_rng([self.seed, self.drawn, attempt])
+            wave = channel.Burst(0, gain, 0.0, 0.0, model.DEFAULT_HEADER)
+            samples = channel.slot_samples([wave], 0.0, rng)
+            trial = {"samples_i": samples[0], "samples_q": samples[1], "count": 512,
+                     "arrived_in_time": [True] * model.DETECTOR_SAMPLES, "tag": 0, "extra": False,
+                     "off_grid": False, "settings": settings}
+            if want(model.process_slot(trial), trial):
+                break
+        else:
+            print(f"{self.name}: slot draw {self.drawn} never met {want.__name__}", file=sys.stderr)
+        self.drawn += 1
+        self.last_draw = (description, settings)
+        return samples, description
+
     # events
 
     def event(self, cycle, kind, address=0, data=None):
@@ -239,6 +276,11 @@ class Run:
 
     def read(self, cycle, address, check=True):
         self.event(cycle, READ_CHECK if check else READ, address, None)
+
+    def core_reset_in_access(self, cycle, reg_cycles, length):
+        """rst_n falls reg_cycles reg_clk cycles after the host raises the request of the access
+        given next at the same cycle, and stays low for length clk cycles."""
+        self.event(cycle, CORE_RESET_IN_ACCESS, 0, (reg_cycles << 8) | length)
 
     def counter_reads(self, cycle, names, spacing=CORE_ACCESS_CYCLES):
         for index, name in enumerate(names):
@@ -275,6 +317,7 @@ class Simulation:
         self.counter_reads = []
         self.last_start = None
         self.quiet_starts = set()
+        self.reset_plan = None
 
     def frame_offset(self, cycle):
         return None if self.grid is None else (cycle - self.grid) % FRAME
@@ -380,9 +423,26 @@ class Simulation:
             if any(0 <= cycle - commit < 300 for commit in self.commits):
                 self.core_settings = None
             duration = 0
-        if kind in (CORE_RESET, REG_RESET):
+        elif kind == CORE_RESET_IN_ACCESS:
+            self.reset_plan = (data >> 8, data & 0xFF)
+            duration = 0
+        if kind in (CORE_RESET, REG_RESET, CORE_RESET_IN_ACCESS):
             return max(cycle, queue_end)
+        if self.reset_plan is not None:
+            duration = self.reset_in_access(event, max(cycle, queue_end))
         return max(cycle, queue_end) + duration
+
+    def reset_in_access(self, event, begin):
+        """The core reset inside an open access. The access runs again after the resend, so a
+        counter read counts from the reset."""
+        reg_cycles, length = self.reset_plan
+        self.reset_plan = None
+        reset = begin + reg_clk_cycles(reg_cycles + 1)
+        self.core_reset(reset, length)
+        finish = reset + length + RESET_ACCESS_CYCLES
+        if self.counter_reads and self.counter_reads[-1][0] is event:
+            self.counter_reads[-1] = (event, self.counter_reads[-1][1], reset + length, finish)
+        return finish - begin
 
     def core_reset(self, cycle, length):
         for slot in self.slots + ([self.open] if self.open else []):
@@ -474,6 +534,24 @@ def build_single():
         samples, _ = run.draw([(offset, amplitude, model.DEFAULT_HEADER)], settings, strong_only,
                               description=f"single burst at offset {offset}, amplitude {amplitude}")
         run.put_slot(start, samples, 0x10 + index)
+
+    # A real gain at offset 0 with no noise: the subtraction leaves exactly zero, so the weak
+    # pass of a false second arrival decodes the all-zero word, which the CRC alone accepts.
+    # The first such slot has frames k to k+4 to itself, and the counters are read after it.
+    alone = 64 + 10 * FRAME
+    samples, _ = run.draw_real_gain(880, settings, false_arrival_on_zero_residual,
+                                    description="real gain 880 at offset 0, no noise, frames to itself")
+    run.put_slot(alone, samples, 0x16)
+    run.counter_reads(alone + 5 * FRAME + 300, ["WEAK_CRC_OK", "STRONG_CRC_OK", "COLLISIONS"])
+
+    gains = [1190, 1040, 730, 650]
+    starts = back_to_back(alone + 6 * FRAME, len(gains))
+    for index, (start, gain) in enumerate(zip(starts, gains)):
+        samples, _ = run.draw_real_gain(gain, settings, false_arrival_on_zero_residual,
+                                        description=f"real gain {gain} at offset 0, no noise")
+        run.put_slot(start, samples, 0x17 + index)
+    run.counter_reads(starts[-1] + 4 * FRAME + 500, ["WEAK_CRC_OK", "STRONG_CRC_OK", "COLLISIONS",
+                                                     "SINGLES"])
     return run
 
 
@@ -656,11 +734,12 @@ CUSTOM_HEADER_3 = 0x2BADE749
 
 def build_settings():
     run = Run("settings", 808)
-    starts = back_to_back(64, 11)
+    starts = back_to_back(64, 13)
     set_0 = settings_with()
     set_1 = settings_with(CUSTOM_HEADER_1, 6, 1)
     set_2 = settings_with(CUSTOM_HEADER_1, 4, 2)
     set_3 = settings_with(CUSTOM_HEADER_1, 9, 3, threshold_1=0x0000, threshold_2=0x0000)
+    set_4 = settings_with(CUSTOM_HEADER_1, 0, 4)
 
     # first commit: new unique word from slot 1
     run.read(starts[0] + 280, ID)
@@ -715,6 +794,20 @@ def build_settings():
                                         "OFF_GRID_STARTS"])
     run.counter_reads(starts[8] + 2 * FRAME + 480, ["RECORDS", "WEAK_CRC_OK"])
 
+    # fourth commit: reset thresholds and LLR scale 0 from slot 11, so that every LLR is zero
+    commit = run.program(starts[10] + 260, llr_scale=0, spacing=40,
+                         thresholds=(set_4["threshold_1"], set_4["threshold_2"]))
+    run.write(starts[10] + 620, COMMIT, 1)
+    assert commit + 40 <= starts[10] + 620
+    run.read(starts[11] + 340, STATUS)
+
+    # The all-zero slot's passes and the erased ones are not counted as passed. The first read
+    # follows slot 9's strong CRC, the second slot 9's weak CRC and slot 11's strong CRC.
+    run.counter_reads(starts[11] + 420, ["STRONG_CRC_OK"])
+    run.counter_reads(starts[12] + FRAME + 500, ["WEAK_CRC_OK", "STRONG_CRC_OK"])
+    run.counter_reads(starts[12] + 4 * FRAME + 500, ["STRONG_CRC_OK", "WEAK_CRC_OK", "SINGLES",
+                                                     "COLLISIONS", "RECORDS"])
+
     plans = [
         (set_0, [(0, 600, model.DEFAULT_HEADER)], strong_only),
         (set_1, [(-3, 650, CUSTOM_HEADER_1)], strong_only),
@@ -738,6 +831,13 @@ def build_settings():
     samples, _ = run.draw([(3, 4.0, CUSTOM_HEADER_1)], set_3, faint_burst, noise=1.0,
                           description="set 3, faint burst and weak pass on the residual noise")
     run.put_slot(starts[10], samples, 0x9A)
+
+    samples, _ = run.draw([(-2, 650, CUSTOM_HEADER_1)], set_4, erased_single,
+                          description="set 4, LLR scale 0, single burst")
+    run.put_slot(starts[11], samples, 0x9B)
+    samples, _ = run.draw([(3, 700, CUSTOM_HEADER_1), (-5, 330, CUSTOM_HEADER_1)], set_4,
+                          erased_collision, description="set 4, LLR scale 0, collision")
+    run.put_slot(starts[12], samples, 0x9C)
     return run
 
 
@@ -745,15 +845,39 @@ def reg_clk_cycles(reg_cycles):
     return math.ceil(reg_cycles * REG_CLK_PERIOD / CLK_PERIOD)
 
 
+# For a core access whose request rises in reg_clk cycle 0, the register side takes the core's
+# answer in cycle 6 and raises reg_ack in cycle 10, after the transfer's three settle cycles.
+# A core reset that falls in cycle 8 or 9 is the one that a register side still showing the
+# old set lets through, with the answer from before the reset.
+RESET_IN_ACCESS_EDGES = (8, 9)
+LONG_RESET = 66
+SHORT_RESET = 2
+
+
 def build_core_reset():
     run = Run("core_reset", 909)
     set_1 = settings_with(CUSTOM_HEADER_2, 6, 1)
     set_2 = settings_with(CUSTOM_HEADER_2, 5, 2)
+    extra_samples = COUNTER_ADDRESS["EXTRA_SAMPLES"]
 
-    # non-default unique word before traffic
-    cycle = run.program(0, header=CUSTOM_HEADER_2)
+    # counter reads cut by a long and a short core reset, with samples counted before each
+    for offset in range(10):
+        run.put_sample(20 + offset, 100 + offset, -100)
+    run.read(300, extra_samples)
+    run.core_reset_in_access(500, RESET_IN_ACCESS_EDGES[0], LONG_RESET)
+    run.read(500, extra_samples)
+    for offset in range(7):
+        run.put_sample(2300 + offset, -200, 50 + offset)
+    run.read(2500, extra_samples)
+    run.core_reset_in_access(2700, RESET_IN_ACCESS_EDGES[1], SHORT_RESET)
+    run.read(2700, extra_samples)
+
+    # non-default unique word before traffic, committed across a long core reset
+    cycle = run.program(4500, header=CUSTOM_HEADER_2)
+    run.core_reset_in_access(cycle, RESET_IN_ACCESS_EDGES[0], LONG_RESET)
     run.write(cycle, COMMIT, 1)
-    before = back_to_back(cycle + 400, 5)
+    run.read(cycle + 600, STATUS)
+    before = back_to_back(cycle + 2000, 5)
 
     # commit open while rst_n pulses in frame 4 of the traffic, for one clk
     # cycle, which is shorter than a reg_clk period

@@ -21,6 +21,12 @@ module limonite_tb;
   localparam int SETTLE_CYCLES = 240;
   localparam int WATCHDOG_CYCLES = 2000;
 
+  // The core latches the resend no sooner than five clk cycles after rst_n rises (two in its
+  // reset synchronizer, two in the request's and one to answer), and its answer reaches the
+  // register side two reg_clk edges later. A core access acknowledged within three edges of the
+  // rise was therefore acknowledged on an answer from before the reset.
+  localparam int RESEND_EDGES = 3;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_UW_3 = 8'h07;
@@ -37,6 +43,7 @@ module limonite_tb;
   localparam logic [7:0] EVENT_READ = 8'h03;
   localparam logic [7:0] EVENT_CORE_RESET = 8'h10;
   localparam logic [7:0] EVENT_PORT_RESET = 8'h11;
+  localparam logic [7:0] EVENT_CORE_RESET_IN_ACCESS = 8'h12;
   localparam logic [7:0] EVENT_END = 8'hFF;
 
   // design under test
@@ -136,6 +143,14 @@ module limonite_tb;
   bit          ack_previous = 1'b0;
   bit          port_reset_previous = 1'b0;
   logic [15:0] rdata_previous = '0;
+
+  // core reset inside an open access
+  bit          reset_plan_armed = 1'b0;
+  int          reset_plan_edges = 0;
+  int          reset_plan_cycles = 0;
+  bit          reset_watch = 1'b0;
+  logic [7:0]  reset_watch_address = '0;
+  int          core_release_edges = 0;
 
   // $finish still lets the current time step complete, so only the first failure is printed
   task automatic fail(input string reason);
@@ -249,6 +264,12 @@ module limonite_tb;
     reg_write = write;
     reg_addr = address;
     reg_wdata = wdata;
+    if (reset_plan_armed) begin
+      reset_plan_armed = 1'b0;
+      fork
+        core_reset_in_access(reset_plan_edges, reset_plan_cycles, address);
+      join_none
+    end
 
     waited = 0;
     forever begin
@@ -270,6 +291,11 @@ module limonite_tb;
                        access_name(write), address, ACK_TIMEOUT, cycle));
     end
     rdata = reg_rdata;
+    if (reset_watch) begin
+      $display("cycle %0d: 0x%02h acknowledged %0d reg_clk cycles after its request, %0d after rst_n rose",
+               cycle, address, latency, core_release_edges);
+      reset_watch = 1'b0;
+    end
     if (is_file_access(write, address) && file_latency != 0 && !relaxed && latency != file_latency)
       fail($sformatf("register %s of 0x%02h took %0d reg_clk cycles, not %0d (traffic cycle %0d)",
                      access_name(write), address, latency, file_latency, cycle));
@@ -309,22 +335,37 @@ module limonite_tb;
   endtask
 
   task automatic run_event_access(input logic [63:0] entry);
+    logic [63:0] access;
     logic [7:0] kind;
     logic [7:0] address;
     logic [15:0] data;
     logic [15:0] rdata;
     bit aborted;
     int latency;
-    kind = entry[31:24];
-    address = entry[23:16];
-    data = entry[15:0];
+
+    // a planned core reset belongs to the access queued after it
+    access = entry;
+    if (entry[31:24] == EVENT_CORE_RESET_IN_ACCESS) begin
+      if (pending_accesses.size() == 0) begin
+        fail($sformatf("core reset planned at cycle %0d with no access after it", int'(entry[63:32])));
+        return;
+      end
+      reset_plan_armed = 1'b1;
+      reset_plan_edges = int'(entry[15:8]);
+      reset_plan_cycles = int'(entry[7:0]);
+      access = pending_accesses.pop_front();
+    end
+
+    kind = access[31:24];
+    address = access[23:16];
+    data = access[15:0];
     register_access(kind == EVENT_WRITE, address, data, rdata, aborted, latency);
     if (aborted)
       $display("note: access to 0x%02h of cycle %0d ended by the register-port reset", address,
-               int'(entry[63:32]));
+               int'(access[63:32]));
     else if (kind == EVENT_READ_CHECK && rdata !== data)
       fail($sformatf("read of 0x%02h (event at cycle %0d) gave 0x%04h, expected 0x%04h", address,
-                     int'(entry[63:32]), rdata, data));
+                     int'(access[63:32]), rdata, data));
   endtask
 
   // start-up and register host
@@ -463,11 +504,26 @@ module limonite_tb;
     rdata_previous = reg_rdata;
     port_reset_previous = !reg_rst_n;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    core_release_edges = rst_n ? core_release_edges + 1 : 0;
     edges_since_port_release = !reg_rst_n ? 0 : edges_since_port_release + 1;
   end
 
   always @(negedge reg_rst_n)
     port_resets++;
+
+  // a reset shorter than a reg_clk period falls between two edges
+  always @(negedge rst_n)
+    core_release_edges = 0;
+
+  // An access cut by a core reset is acknowledged only after the resend has been latched, so
+  // reg_ack stays low through the reset and for the resend's crossing after it.
+  always @(posedge reg_ack) begin
+    if (reset_watch && !rst_n)
+      fail($sformatf("reg_ack for 0x%02h while rst_n is low (traffic cycle %0d)", reset_watch_address, cycle));
+    else if (reset_watch && core_release_edges <= RESEND_EDGES)
+      fail($sformatf("reg_ack for 0x%02h %0d reg_clk edges after rst_n rose, before the resent set can have been latched (traffic cycle %0d)",
+                     reset_watch_address, core_release_edges, cycle));
+  end
 
   // result checking, one pass per core edge
   always @(posedge clk) begin
@@ -589,7 +645,7 @@ module limonite_tb;
 
   task automatic run_event(input logic [63:0] entry);
     case (entry[31:24])
-      EVENT_WRITE, EVENT_READ_CHECK, EVENT_READ:
+      EVENT_WRITE, EVENT_READ_CHECK, EVENT_READ, EVENT_CORE_RESET_IN_ACCESS:
         pending_accesses.push_back(entry);
       EVENT_CORE_RESET: begin
         if (entry[15:0] == 0)
@@ -610,6 +666,22 @@ module limonite_tb;
       default:
         fail($sformatf("unknown event kind 0x%02h at cycle %0d", entry[31:24], cycle));
     endcase
+  endtask
+
+  task automatic core_reset_in_access(input int edges, input int cycles, input logic [7:0] address);
+    repeat (edges) @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    if (reg_ack !== 1'b0 || !access_open) begin
+      fail($sformatf("access to 0x%02h acknowledged before the core reset %0d reg_clk cycles after its request",
+                     address, edges));
+      return;
+    end
+    $display("cycle %0d: rst_n falls %0d reg_clk cycles after the request for 0x%02h, for %0d clk cycles", cycle,
+             edges, address, cycles);
+    reset_watch = 1'b1;
+    reset_watch_address = address;
+    core_release_cycle = cycle + cycles;
+    core_reset_pulse(cycles);
   endtask
 
   task automatic core_reset_pulse(input int cycles);
