@@ -100,8 +100,8 @@ unchanged.
 The logic is an AND gate beside the subtractor's write request, fed from the scheduler's
 held CRC bit about 750 um away, and two NOR gates, an AND gate with one inverted input and an
 OR gate beside the record register's bit 6, with buffers that carry the inputs from distant
-drivers. In the layout of run P16 the second stepping adds 19 cells, by sign-off's count, and
-routes 21 nets again. No base cell moves, no flop is added and the clock tree is untouched. The Liberty views of the two
+drivers. In the layout of run P19 the second stepping adds 15 cells by sign-off's count (25 with
+its 10 antenna diodes), and routes 25 nets again. No base cell moves, no flop is added and the clock tree is untouched. The Liberty views of the two
 revisions can differ by a few picoseconds on the ``res_data[6]`` arc.
 
 Rebuilding

@@ -182,6 +182,15 @@ rest on their typical-only Liberty and are estimates.
      -
      - chain heads of chains 0, 2, 3 and 6 within 96 um of the edge; floorplan check passes
      - p16_clock_slew.rst
+   * - P19
+     - GDS and full sign-off of both revisions (port mends)
+     - sign-off +0.224
+     - 0
+     - -0.311 (``scan_in[0]`` into a chain head)
+     - 0
+     - 0
+     - 46.1% routed
+     - p19_port_defects.rst
 
 Release 1.0's database was rebuilt at its release commit for release 1.1's power reading,
 with the same closure ECO rounds and sign-off figures as P10 (setup +0.008 ns, hold

@@ -11,8 +11,8 @@ base revision, and the second stepping, a functional ECO on the base's routed da
 subtracts the strong burst only when its CRC passed and flags the skipped subtraction in the
 record.
 
-![Routed Limonite: eight SRAMs in two rows, met3 (magenta) and met4 (green) signal routing
-concentrated in the spine between them, met5 power straps (orange)](runs/limonite_routed.png)
+![Routed Limonite (run P19): eight SRAMs in two rows, met3 (magenta) and met4 (green) signal routing
+concentrated in the spine between them, met5 power straps (orange)](runs/p19_routed.png)
 
 **Main builds release 1.1, which is in progress and not signed off.** Release 1.1 recovers
 power: the locked limits now ask for at most 110 mW on the workload at tt (release 1.0 drew
@@ -61,17 +61,34 @@ estimates.
 The register-to-register figure comes from `scripts/path_groups.tcl` on release 1.0's
 database rebuilt at its release commit, which gave the same sign-off figures as P10 (setup
 +0.008 ns, hold +0.084 ns, 126.2 mW). Bench figures come from the bench check of the same
-sign-off run. Runs P1 to P18 are recorded in
+sign-off run. Runs P1 to P19 are recorded in
 [runs/](runs/runs.rst).
 
 ## Status
 
 Release 1.1 so far, on main:
 
-- RTL: the freeze of release 1.0 (commit 5f99636) was opened once, for clock gating, on the
-  reason of the power report. The locked bench, coverage, mutants (the same five survivors as
-  1.0) and the four-state runs pass on the gated RTL, and the second stepping's patch still
-  applies and its bench passes.
+- Run P19 (the newest layout, at a2255d8 from an empty build folder, sign-off at e79ea0b,
+  which changes no flow input) laid out the base with the two port mends below and ran the
+  second stepping's unchanged script on it. `make signoff` gave 27 passed checks on the
+  base and 28 on the second stepping, electrical, drc, lvs and equivalence among them, with
+  setup +0.224 ns at ss and 83.3 mW (estimate). Both revisions are not signed off: slack
+  fails on hold from `scan_in[0]` into a chain head (-0.311 ns at ss, 4 to 7 `scan_in`
+  endpoints), record fails because the figures moved on purpose, and the clock report's
+  SRAM pin check fails (soft buffer port 1 +0.818 ns from the mean at ss). These stand in
+  signoff/pending. The second stepping added 15 cells and moved none by sign-off's count.
+  Flow 3 h 36 min, sign-off of both revisions 1 h 28 min, on 12 threads.
+
+- RTL: the freeze of release 1.0 (commit 5f99636) was opened twice: for clock gating, on the
+  reason of the power report, and for two defects at the ports, in both revisions. A pass
+  whose LLRs were all zero decoded to the all-zero word, which CRC-16/XMODEM accepts, so a
+  record could show a passed CRC for a burst that was not there; a CRC now counts as passed
+  only when the decoded bits hold a 1 (plan, Viterbi decoder). A counter read or commit
+  could be acknowledged while the core was in reset, with its answer from before the
+  reset; the register side's synchronizer of the core's has-a-set level is now reset with
+  the core. The bench has a test for each, which fails on the RTL before the mend. The
+  bench, coverage, mutants (the same five survivors as 1.0) and the four-state runs pass on
+  the mended RTL, and the second stepping's patches apply unchanged and its bench passes.
 - Power: sign-off's power check reads 83.8 mW on run P16's base (the first full run on the
   frozen outline) and 81.7 mW on P14's, against the goal of 110 mW (release 1.0: 126.2 mW);
   P14 by part: macros 71.6 to 48.1 mW, clock 21.6 to 10.6, sequential 21.0 to 11.2,
