@@ -325,8 +325,9 @@ Accesses to registers of the register file take three ``reg_clk`` cycles from re
 acknowledge (four for an access raised in the first ``reg_clk`` cycle after ``reg_rst_n``
 rises, while the port's reset synchronizer releases). Accesses that need the core (the commit and the counters) take the crossing
 both ways and are acknowledged only once the core has answered. Writes to read-only
-addresses and reads of write-only ones are acknowledged and do nothing (reads return 0).
-Unmapped addresses behave the same and take three ``reg_clk`` cycles.
+addresses (the counters among them), reads of write-only ones (``COMMIT``) and accesses to
+unmapped addresses are acknowledged with the timing of a register-file access and do nothing
+(reads return 0).
 
 .. list-table::
    :header-rows: 1

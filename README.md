@@ -113,8 +113,8 @@ Release 1.1 so far, on main:
   within -0.08 to +0.34 ns of the target at the tree stage; P17's global route has no
   overflow, setup -0.23 ns (`scan_in` into a chain head) and hold -0.09 ns before the
   closure ECO. Chain ends may now sit on the SRAM read registers again (plan, Scan), which
-  brings four chains' heads from 560 to 970 um to under 100 um of their pins; that change
-  has run through global placement only (P18).
+  brings four chains' heads from 560 to 970 um to under 100 um of their pins; P19 (first
+  item) is the first run through sign-off with that change and the tree's later steps.
 - Outline: the floorplan holds release 1.0's core; P16 ran on it (die 3,076.02 x 1,933.92 um,
   45% used after placement); P14 and P15 ran on a die 0.6% smaller, taken from the gated
   netlist's estimate.
@@ -130,14 +130,13 @@ Release 1.1 so far, on main:
   times on one thread. P16 took its second round's result by hand (run record).
 - Run on 1.1 netlists: the scan shift simulation of P14's and P16's final netlists passes,
   all eight chains. The four-state runs take the RTL of each revision, not a netlist.
-- Not yet run for 1.1: a sign-off of the code now on main (the tree's later steps and the
-  chain-end change ran only to global route and global placement, P17 and P18), and the
-  release run. Release 1.1 is made by one `make signoff SIGNOFF_FLAGS=--record` at one
-  commit from an empty build folder, then `make release` (`signoff run --release` on both
-  revisions) in the same checkout, and a commit that adds only the records, figures,
-  pictures and this README. P16's stage times (synthesis to GDS about 3 h 50 min with the
-  ECO's restart, sign-off 1 h 37 min for both revisions) put the recording run at about
-  5 h 30 min, and the `--release` pass after it at about 1 h 40 min more.
+- Release run: not yet made. The latest sign-off of main's code is P19's (first item), which
+  fails on the misses listed in signoff/pending. Release 1.1 is made by one
+  `make signoff SIGNOFF_FLAGS=--record` at one commit from an empty build folder, then
+  `make release` (`signoff run --release` on both revisions) in the same checkout, and a
+  commit that adds only the records, figures, pictures and this README. P19's stage times
+  put the recording run at about 5 h 5 min, and the `--release` pass after it at about
+  1 h 30 min more.
 
 Known from release 1.0 and still open: the closure ECO reads the `scan_in` paths about
 0.12 ns worse than sign-off, because with both corners loaded it picks another reference
